@@ -1,0 +1,2 @@
+rtl/mxu_passthru.sv
+tests/topctl/passthru_tb.sv
