@@ -22,6 +22,7 @@ module mxu_scale_store (
     logic entry_enable;
     logic entry_clk;
     logic [7:0] entry_next;
+    logic [7:0] entry_value;
 
     assign entry_enable = (beat_write && (beat_half == e[5])) || (entry_write && (entry_index == e[5:0]));
     assign entry_next = beat_write ? beat_data[8 * (e % 32) +: 8] : entry_data;
@@ -34,8 +35,10 @@ module mxu_scale_store (
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[e] <= entry_next;
+      entry_value <= entry_next;
     end
+
+    assign entries[e] = entry_value;
   end
 
   assign read_data = entries[read_index];

@@ -25,6 +25,7 @@ module sram_256x64 (
   logic [7:0]  mem_addr;
   logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
+  logic        read_pending;
 
   logic        compare_pending;
   logic        compare_valid;
@@ -47,8 +48,16 @@ module sram_256x64 (
   );
 
   // register read data beside the macro
+  // The register loads only in the cycle after an access and holds otherwise,
+  // because a bank read every second cycle must present its word for two.
   always_ff @(posedge clk) begin
-    rdata <= mem_rdata;
+    read_pending <= mem_ce;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= mem_rdata;
+    end
   end
 
   // track reads through the macro and the data register
