@@ -1,0 +1,118 @@
+// APB to core clock bridge
+module mxu_apb_bridge (
+  input  logic        pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        clk,
+  input  logic        reset_pending,
+  input  logic        scan_mode,
+  output logic        bridge_busy,
+
+  output logic        command_valid,
+  output logic        command_write,
+  output logic [11:0] command_addr,
+  output logic [31:0] command_wdata,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  logic        request;
+  logic        request_sync;
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+  logic        take_access;
+  logic        respond;
+
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        accept;
+  logic [31:0] reply_rdata;
+  logic        reply_error;
+
+  // pclk side
+
+  // start an access only once the previous acknowledge has been seen low
+  assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync;
+  assign respond = request && acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      request <= take_access || (request && !acknowledge_sync);
+      apb_pready <= respond;
+      apb_pslverr <= respond && reply_error;
+    end
+  end
+
+  // Hold the access in pclk flops rather than reading the APB pins from the
+  // core side, so an access cut off by presetn while the core is in reset
+  // keeps its address and data.
+  always_ff @(posedge pclk) begin
+    if (take_access) begin
+      held_write <= apb_pwrite;
+      held_addr <= apb_paddr;
+      held_wdata <= apb_pwdata;
+    end
+  end
+
+  // return read data for the response cycle only
+  always_ff @(posedge pclk) begin
+    apb_prdata <= respond ? reply_rdata : 32'd0;
+  end
+
+  // hold both handshake levels low in scan mode
+  sync_2ff u_request_sync (
+    .clk(clk),
+    .d  (request && !scan_mode),
+    .q  (request_sync)
+  );
+
+  sync_2ff u_acknowledge_sync (
+    .clk(pclk),
+    .d  (acknowledge && !scan_mode),
+    .q  (acknowledge_sync)
+  );
+
+  // clk side
+
+  // take a request only with the acknowledge low and no core reset pending
+  assign accept = request_sync && !acknowledge && !command_valid && !reset_pending;
+  assign bridge_busy = command_valid || acknowledge;
+
+  // Leave the acknowledge without a reset. The core reset asserts only while
+  // it is low, and it falls by itself once presetn has cleared the request.
+  always_ff @(posedge clk) begin
+    command_valid <= accept;
+    acknowledge <= command_valid || (acknowledge && request_sync);
+  end
+
+  // capture the held access
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      command_write <= held_write;
+      command_addr <= held_addr;
+      command_wdata <= held_wdata;
+    end
+  end
+
+  // keep the reply until the next command
+  always_ff @(posedge clk) begin
+    if (command_valid) begin
+      reply_rdata <= response_rdata;
+      reply_error <= response_error;
+    end
+  end
+
+endmodule
