@@ -1,5 +1,7 @@
 // SRAM wrapper, 256 words of 64 bits
-module sram_256x64 (
+module sram_256x64 #(
+  parameter bit WRITE_THROUGH = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
@@ -25,6 +27,7 @@ module sram_256x64 (
   logic [7:0]  mem_addr;
   logic [63:0] mem_wdata;
   logic [63:0] mem_rdata;
+  logic [63:0] read_word;
   logic        read_pending;
 
   logic        compare_pending;
@@ -47,6 +50,21 @@ module sram_256x64 (
     .rd_out (mem_rdata)
   );
 
+  // pass a written word on as read data
+  if (WRITE_THROUGH) begin : g_write_through
+    logic        write_pending;
+    logic [63:0] written;
+
+    always_ff @(posedge clk) begin
+      write_pending <= mem_ce && mem_we;
+      written <= mem_wdata;
+    end
+
+    assign read_word = write_pending ? written : mem_rdata;
+  end else begin : g_read
+    assign read_word = mem_rdata;
+  end
+
   // register read data beside the macro
   // The register loads only in the cycle after an access and holds otherwise,
   // because a bank read every second cycle must present its word for two.
@@ -56,7 +74,7 @@ module sram_256x64 (
 
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      rdata <= mem_rdata;
+      rdata <= read_word;
     end
   end
 
