@@ -83,17 +83,13 @@ module mxu_tile
   logic             lane_first;
   logic             lane_last;
   logic [4:0]       lane_split;
-  logic             lane_replay;
 
   logic [63:0]      act_word;
   logic [7:0]       act_low;
   logic [7:0]       act_high;
-  logic [63:0]      act_stage_word;
   logic [7:0]       act_stage_low;
   logic [7:0]       act_stage_high;
-  logic [63:0]      act_lane_word;
   logic [63:0]      act_bank_word;
-  logic [63:0]      act_operand;
   logic [7:0]       act_scale_low;
   logic [7:0]       act_scale_high;
   logic             act_fail;
@@ -178,11 +174,10 @@ module mxu_tile
     .lane_half          (lane_half),
     .lane_first         (lane_first),
     .lane_last          (lane_last),
-    .lane_split         (lane_split),
-    .lane_replay        (lane_replay)
+    .lane_split         (lane_split)
   );
 
-  // carry the broadcast word to the bank write and the lanes
+  // hold the broadcast word for the bank write
   always_ff @(posedge clk) begin
     if (act_valid_q) begin
       act_word <= act_data_q;
@@ -192,14 +187,15 @@ module mxu_tile
   end
 
   always_ff @(posedge clk) begin
-    act_stage_word <= act_word;
     act_stage_low <= act_low;
     act_stage_high <= act_high;
-    act_lane_word <= act_stage_word;
   end
 
-  // activation bank and its scales
-  sram_256x64 u_act_bank (
+  // The bank passes the word it writes in pass 0 to its read register, so the
+  // lanes take the activation straight from that register in every pass.
+  sram_256x64 #(
+    .WRITE_THROUGH(1'b1)
+  ) u_act_bank (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_mode   (scan_mode),
@@ -239,13 +235,12 @@ module mxu_tile
     .scale_high   (act_scale_high)
   );
 
-  assign act_operand = lane_replay ? act_bank_word : act_lane_word;
-
   // lanes with their weight banks and scales
   for (genvar l = 0; l < LANES; l++) begin : g_lane
 
     logic [63:0] routed_word;
     logic [63:0] weight_word;
+    logic [2:0]  lane_format;
 
     // route word l - wr_lane of a weight beat to this bank
     always_comb begin
@@ -301,16 +296,21 @@ module mxu_tile
       .scale_high   (weight_scale_high[l])
     );
 
+    // copy the format beside the lane to keep the boundary flop off its decode
+    always_ff @(posedge clk) begin
+      lane_format <= job_fmt_q;
+    end
+
     mxu_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
       .in_valid    (lane_valid),
-      .in_fmt      (job_fmt_q),
+      .in_fmt      (lane_format),
       .in_half     (lane_half),
       .in_first    (lane_first),
       .in_last     (lane_last),
       .in_weight   (weight_bank_word[l]),
-      .in_act      (act_operand),
+      .in_act      (act_bank_word),
       .in_wscale_lo(weight_scale_low[l]),
       .in_wscale_hi(weight_scale_high[l]),
       .in_ascale_lo(act_scale_low),

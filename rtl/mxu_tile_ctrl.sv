@@ -39,8 +39,7 @@ module mxu_tile_ctrl
   output logic             lane_half,
   output logic             lane_first,
   output logic             lane_last,
-  output logic [4:0]       lane_split,
-  output logic             lane_replay
+  output logic [4:0]       lane_split
 );
 
   logic [5:0] elements;
@@ -60,6 +59,9 @@ module mxu_tile_ctrl
   logic       first_pass_next;
   logic       weight_load;
 
+  logic       slot_fresh;
+  logic       slot_straddle;
+
   logic       stage_valid;
   logic       stage_done;
   logic       stage_half;
@@ -72,9 +74,7 @@ module mxu_tile_ctrl
   logic       stage_advance;
 
   logic [5:0] weight_scale_base;
-  logic [5:0] weight_scale_start;
-  logic [5:0] weight_scale_pointer;
-  logic [5:0] act_scale_pointer;
+  logic [5:0] weight_scale_following;
 
   // decode the format
   always_comb begin
@@ -191,17 +191,20 @@ module mxu_tile_ctrl
     end
   end
 
+  // place the word against the scale blocks
+  assign slot_fresh = slot == 5'd0;
+  assign slot_straddle = {1'b0, slot} + elements > 6'd32;
+
   always_ff @(posedge clk) begin
     stage_half <= half;
     stage_first <= (word == 8'd0) && !half;
     stage_last <= word_final && (half || !int8);
     stage_first_pass <= first_pass;
     stage_slot <= slot;
+    stage_fresh <= slot_fresh;
+    stage_straddle <= slot_straddle;
   end
 
-  // place the word against the scale blocks
-  assign stage_fresh = stage_slot == 5'd0;
-  assign stage_straddle = {1'b0, stage_slot} + elements > 6'd32;
   assign stage_advance = stage_done && (stage_fresh || stage_straddle);
 
   assign scale_load = start || stage_advance;
@@ -209,29 +212,37 @@ module mxu_tile_ctrl
   assign scale_low_upcoming = stage_fresh;
   assign scale_high_upcoming = stage_fresh || stage_straddle;
 
-  // find the first weight scale entry of the row
-  assign weight_scale_start = first_pass ? 6'd0 : weight_scale_base + job_entries[5:0];
-
+  // find the first weight scale entry of each row
   always_ff @(posedge clk) begin
-    if (start) begin
-      weight_scale_base <= weight_scale_start;
+    if (job_go) begin
+      weight_scale_base <= job_first ? 6'd0 : weight_scale_following;
     end
   end
 
-  // walk the scale entries in order
-  assign weight_scale_index = start ? weight_scale_start : weight_scale_pointer + 6'd1;
-  assign act_scale_index = start ? 6'd0 : act_scale_pointer + 6'd1;
-
   always_ff @(posedge clk) begin
-    if (scale_load) begin
-      weight_scale_pointer <= weight_scale_index;
-      act_scale_pointer <= act_scale_index;
+    weight_scale_following <= weight_scale_base + job_entries[5:0];
+  end
+
+  // Keep the index of the next read in a register, one step ahead, because
+  // the store's 64-way read leaves no time for an adder in front of it.
+  always_ff @(posedge clk) begin
+    if (job_go) begin
+      weight_scale_index <= job_first ? 6'd0 : weight_scale_following;
+      act_scale_index <= 6'd0;
+    end else if (scale_load) begin
+      weight_scale_index <= weight_scale_index + 6'd1;
+      act_scale_index <= act_scale_index + 6'd1;
     end
   end
 
   // record the high scale of every word that opens an entry
+  always_ff @(posedge clk) begin
+    if (scale_load) begin
+      act_scale_entry <= act_scale_index;
+    end
+  end
+
   assign act_scale_write = stage_advance && stage_first_pass;
-  assign act_scale_entry = act_scale_pointer;
   assign act_direct = stage_first_pass;
 
   // drive the lane inputs beside the read data
@@ -250,7 +261,6 @@ module mxu_tile_ctrl
   always_ff @(posedge clk) begin
     lane_half <= stage_half;
     lane_split <= stage_straddle ? 5'(6'd32 - {1'b0, stage_slot}) : elements[4:0];
-    lane_replay <= !stage_first_pass;
   end
 
 endmodule
