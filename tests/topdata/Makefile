@@ -10,18 +10,23 @@ MODELS = $(ROOT)/tests/tile/icg_model.sv $(ROOT)/tests/tile/fakeram_model.sv
 SRAMS = $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/sram_256x64.sv $(ROOT)/rtl/mxu_scale_store.sv $(MODELS)
 
 BF16_SOURCES = $(ROOT)/rtl/mxu_bf16.sv $(HERE)/bf16_tb.sv
+LOAD_SOURCES = $(ROOT)/rtl/mxu_pkg.sv $(SRAMS) $(ROOT)/rtl/mxu_load.sv $(ROOT)/rtl/mxu_act_buf.sv $(HERE)/load_tb.sv
 
-.PHONY: test selftest bf16 bf16-selftest check-simulator
+.PHONY: test selftest bf16 bf16-selftest load load-selftest check-simulator
 
-test: bf16
+test: bf16 load
 
-selftest: bf16-selftest
+selftest: bf16-selftest load-selftest
 
 # compare the converter with the model over edge and random raw words
 bf16: check-simulator
 	mkdir -p $(OUT)
 	python3 $(HERE)/bf16_vectors.py --out $(OUT)/bf16.txt --seed $(SEED)
 	$(call simulate,bf16_tb,$(BF16_SOURCES),+vectors=$(OUT)/bf16.txt)
+
+# route every target, pace the beats and read vectors back with their scales
+load: check-simulator
+	$(call simulate,load_tb,$(LOAD_SOURCES),+seed=$(SEED))
 
 # show that one wrong expected bit fails the run
 bf16-selftest: check-simulator
@@ -31,6 +36,14 @@ bf16-selftest: check-simulator
 	  echo "bf16-selftest: a corrupted code passed"; exit 1; \
 	else \
 	  echo "bf16-selftest: the corrupted code was caught"; \
+	fi
+
+# show that one wrong expected write address fails the run
+load-selftest: check-simulator
+	if $(call simulate,load_tb,$(LOAD_SOURCES),+seed=$(SEED) +corrupt); then \
+	  echo "load-selftest: a corrupted address passed"; exit 1; \
+	else \
+	  echo "load-selftest: the corrupted address was caught"; \
 	fi
 
 check-simulator:
