@@ -1,0 +1,3 @@
+rtl/sync_2ff.sv
+rtl/mxu_tap.sv
+tests/topctl/tap_tb.sv
