@@ -1,0 +1,3 @@
+# Router settings of its own
+
+set_effort normal
