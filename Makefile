@@ -1,0 +1,72 @@
+# MXU cluster build
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+SRAM_LIB = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+PYTHON ?= python3
+
+# RTL files of each level, from the design descriptions when they exist
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+RTL_ALL = rtl/mxu_pkg.sv $(filter-out rtl/mxu_pkg.sv,$(wildcard rtl/*.sv))
+TILE_RTL = $(or $(call design_files,designs/mxu_tile.json),$(RTL_ALL))
+CLUSTER_RTL = $(or $(call design_files,design.json),$(RTL_ALL))
+
+TILE = build/flow/mxu_tile
+CLUSTER = build/flow/mxu_cluster
+VIEWS = $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_SS.lib $(TILE)/views/mxu_tile_TT.lib $(TILE)/views/mxu_tile_FF.lib
+
+.PHONY: tile cluster synth floorplan place views equivalence check-floorplan early ci-flow clean-flow
+.DELETE_ON_ERROR:
+
+tile: $(TILE)/5_place.odb
+cluster: $(CLUSTER)/5_place.odb
+views: $(VIEWS)
+
+# Synthesis
+$(TILE)/1_synth.v: $(TILE_RTL) tools/synth.tcl flow/kit.tcl constraints/mxu_tile.sdc constraints/mxu_tile_flow.sdc
+	mkdir -p $(TILE)
+	$(call synthesize,mxu_tile,$(TILE),constraints/mxu_tile_flow.sdc,,$(TILE_RTL))
+	$(PYTHON) scripts/cell_report.py $@ --depth 2 | tee $(TILE)/synth_report.txt
+
+$(CLUSTER)/1_synth.v: $(CLUSTER_RTL) tools/synth.tcl flow/kit.tcl constraints/mxu_cluster.sdc constraints/mxu_cluster_flow.sdc
+	mkdir -p $(CLUSTER)
+	$(call synthesize,mxu_cluster,$(CLUSTER),constraints/mxu_cluster_flow.sdc,mxu_tile,$(CLUSTER_RTL))
+	$(PYTHON) scripts/cell_report.py $@ | tee $(CLUSTER)/synth_report.txt
+
+# Floorplan: the generator writes outline, macro and pin commands, the router runs them
+build/flow/%/2_floorplan.odb: build/flow/%/1_synth.v flow/floorplan.py flow/floorplan.tcl
+	LEVEL=$* openroad -python -exit flow/floorplan.py > build/flow/$*/floorplan_generator.log 2>&1 || \
+		{ tail -5 build/flow/$*/floorplan_generator.log; exit 1; }
+	$(call layout,$*,flow/floorplan.tcl,build/flow/$*/2_floorplan.log)
+
+$(CLUSTER)/2_floorplan.odb: $(VIEWS)
+
+# Power grid
+build/flow/%/3_power.odb: build/flow/%/2_floorplan.odb flow/power.tcl flow/load.tcl flow/power_%.tcl
+	STAGE_INPUT=2_floorplan.odb $(call layout,$*,flow/power.tcl,build/flow/$*/3_power.log)
+
+# Scan flop swap
+build/flow/%/4_scan.odb: build/flow/%/3_power.odb flow/scan_swap.tcl flow/load.tcl
+	STAGE_INPUT=3_power.odb $(call layout,$*,flow/scan_swap.tcl,build/flow/$*/4_scan.log)
+
+# Placement, scan stitching and repair
+build/flow/%/5_place.odb: build/flow/%/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/load.tcl constraints/%_flow.sdc
+	STAGE_INPUT=4_scan.odb $(call layout,$*,flow/place.tcl,build/flow/$*/5_place.log)
+	$(call layout_log_check,build/flow/$*/5_place.log)
+	$(PYTHON) scripts/cell_report.py build/flow/$*/5_place.v --max-slvt 32 | tee build/flow/$*/place_report.txt
+
+# Tile abstract: one session for each corner
+$(TILE)/views/mxu_tile_%.lib: $(TILE)/5_place.odb flow/views.tcl constraints/mxu_tile_views.sdc
+	mkdir -p $(TILE)/views
+	CORNER=$* STAGE_INPUT=5_place.odb $(call layout,mxu_tile,flow/views.tcl,$(TILE)/views/$*.log)
+
+$(TILE)/views/mxu_tile.lef: $(TILE)/views/mxu_tile_SS.lib
+
+floorplan: $(TILE)/2_floorplan.odb
+synth: $(TILE)/1_synth.v $(CLUSTER)/1_synth.v
+place: $(TILE)/5_place.odb $(CLUSTER)/5_place.odb
+
+clean-flow:
+	rm -rf build/flow

@@ -1,0 +1,264 @@
+# Floorplan generator
+
+import math
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+LEVEL = os.environ["LEVEL"]
+BUILD = os.environ.get("BUILD", f"build/flow/{LEVEL}")
+PLATFORM = os.environ["FLOW_HOME"] + "/platforms/asap7"
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+PIN_LAYERS = {"north": "M5", "south": "M5", "west": "M4", "east": "M4"}
+TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+
+# Tile
+TILE_UTILIZATION = 0.54
+TILE_EDGE = 1.08
+SRAM_CHANNEL = 6.48
+SRAM_GAP = 18.0
+
+# Cluster
+CHANNEL = 8.64
+STRIP = 10.8
+NORTH_BAND = 51.3
+SOUTH_BAND = 30.24
+
+
+def log(text):
+    print(f"floorplan: {text}", flush=True)
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-6) * grid, 4)
+
+
+def load():
+    tech = Tech()
+    tech.readLef(f"{PLATFORM}/lef/asap7_tech_1x_201209.lef")
+    for flavour in ("R", "L", "SL"):
+        tech.readLef(f"{PLATFORM}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
+    tech.readLef(f"{PLATFORM}/lef/fakeram_256x64.lef")
+    if LEVEL == "mxu_cluster":
+        tech.readLef("build/flow/mxu_tile/views/mxu_tile.lef")
+    design = Design(tech)
+    design.readVerilog(f"{BUILD}/1_synth.v")
+    design.link(LEVEL)
+    return tech, design
+
+
+def microns(block, value):
+    return value / block.getTech().getDbUnitsPerMicron()
+
+
+def master_area(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def macros(block, master_pattern):
+    found = [inst for inst in block.getInsts() if re.fullmatch(master_pattern, inst.getMaster().getName())]
+    return sorted(found, key=lambda inst: inst.getName())
+
+
+def first_index(name):
+    match = re.search(r"\[(\d+)\]|(\d+)", name)
+    return int(match.group(1) or match.group(2)) if match else 0
+
+
+def ports(block, pattern):
+    found = [term.getName() for term in block.getBTerms() if re.fullmatch(pattern, term.getName())]
+    return sorted(found, key=bit_order)
+
+
+def bit_order(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+class Floorplan:
+    def __init__(self, block):
+        self.block = block
+        self.commands = []
+        self.placed_pins = set()
+
+    def macro(self, inst, x, y, orientation):
+        x, y = snap(x, SITE_WIDTH), snap(y, ROW_HEIGHT)
+        self.commands.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation}")
+        log(f"{inst.getName()} ({inst.getMaster().getName()}) at {x} {y} {orientation}")
+
+    def pins(self, names, edge, start, end, die):
+        """Spread the pins in order along one edge, between start and end (um along the edge)."""
+        names = [name for name in names if name not in self.placed_pins]
+        if not names:
+            return
+        layer = PIN_LAYERS[edge]
+        offset, pitch = TRACKS[layer]
+        step = (end - start) / len(names)
+        if step < 2 * pitch:
+            sys.exit(f"floorplan: {len(names)} pins do not fit {end - start:.1f} um of the {edge} edge")
+        width, height = die
+        for number, name in enumerate(names):
+            along = offset + pitch * round((start + step * (number + 0.5) - offset) / pitch)
+            along = round(along, 4)
+            if edge == "north":
+                location, size = (along, height), (0.024, 0.192)
+            elif edge == "south":
+                location, size = (along, 0.0), (0.024, 0.192)
+            elif edge == "west":
+                location, size = (0.0, along), (0.192, 0.024)
+            else:
+                location, size = (width, along), (0.192, 0.024)
+            self.commands.append(
+                f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]} {location[1]}}} "
+                f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
+            self.placed_pins.add(name)
+        log(f"{len(names)} pins on the {edge} edge from {start:.1f} to {end:.1f} um, {step:.3f} um apart")
+
+
+def write(path, lines):
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    log(f"wrote {path}")
+
+
+def tile(block):
+    # Size the core from the scan netlist and the SRAMs
+    srams = macros(block, "fakeram_256x64")
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cell_area = sum(master_area(block, inst.getMaster()) for inst in cells)
+    flops = [inst for inst in cells if inst.getMaster().getName().startswith("DFFHQN")]
+    scan_area = 0.0729 * len(flops)
+    sram_area = sum(master_area(block, inst.getMaster()) for inst in srams)
+    core_area = (cell_area + scan_area + sram_area) / TILE_UTILIZATION
+    side = math.sqrt(core_area)
+    core_width = snap(side, SITE_WIDTH)
+    core_height = snap(core_area / core_width, ROW_HEIGHT)
+    width = round(core_width + 2 * TILE_EDGE, 4)
+    height = round(core_height + 2 * TILE_EDGE, 4)
+    log(f"{len(cells)} cells of {cell_area:.0f} um2, {len(flops)} flops adding {scan_area:.0f} um2 as scan flops, "
+        f"{len(srams)} SRAMs of {sram_area:.0f} um2")
+    log(f"core {core_width} x {core_height} um at {100 * TILE_UTILIZATION:.0f}% utilization, die {width} x {height} um")
+
+    outline = [
+        f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width} {height}}} "
+        f"-core_area {{{TILE_EDGE} {TILE_EDGE} {round(TILE_EDGE + core_width, 4)} {round(TILE_EDGE + core_height, 4)}}}"
+    ]
+    plan = Floorplan(block)
+
+    # SRAM row along the south edge: weight banks in pairs that face each other across a pin channel,
+    # the activation bank in the middle with its pins to the west, the outer banks flush with the core
+    activation = [inst for inst in srams if re.search(r"act", inst.getName())]
+    weights = sorted((inst for inst in srams if inst not in activation), key=lambda inst: first_index(inst.getName()))
+    if len(activation) != 1 or len(weights) != 4:
+        sys.exit(f"floorplan: expected 4 weight banks and 1 activation bank, found {len(weights)} and {len(activation)}")
+    sram_width = microns(block, srams[0].getMaster().getWidth())
+    sram_height = microns(block, srams[0].getMaster().getHeight())
+    pair = 2 * sram_width + SRAM_CHANNEL
+    middle = SRAM_CHANNEL + sram_width
+    gap = (core_width - 2 * pair - middle) / 2
+    if gap < SRAM_GAP:
+        sys.exit(f"floorplan: the SRAM row needs {2 * pair + middle + 2 * SRAM_GAP:.1f} um, the core is {core_width}")
+    left = TILE_EDGE
+    right = TILE_EDGE + core_width
+    bottom = TILE_EDGE
+    plan.macro(weights[0], left, bottom, "MY")
+    plan.macro(weights[1], left + sram_width + SRAM_CHANNEL, bottom, "R0")
+    plan.macro(activation[0], left + pair + gap + SRAM_CHANNEL, bottom, "R0")
+    plan.macro(weights[2], right - pair, bottom, "MY")
+    plan.macro(weights[3], right - sram_width, bottom, "R0")
+
+    # Pins on the north edge: each load word above the lane column that it mostly feeds,
+    # broadcast, job, result, MBIST, scan, clock and reset in the middle above the activation bank
+    words = [[f"wr_data[{bit}]" for bit in range(64 * word, 64 * word + 64)] for word in range(4)]
+    middle_pins = (ports(block, r"wr_(valid|target|lane.*|addr.*)") + ports(block, r"job_.*")
+                   + ports(block, r"act_.*") + ports(block, r"rst_n") + ports(block, r"clk")
+                   + ports(block, r"out_.*") + ports(block, r"mbist_.*") + ports(block, r"scan_.*"))
+    order = words[0] + words[1] + middle_pins + words[2] + words[3]
+    missing = [term.getName() for term in block.getBTerms() if term.getName() not in order]
+    if missing:
+        sys.exit(f"floorplan: ports without a place: {missing[:8]}")
+    plan.pins(order, "north", TILE_EDGE, width - TILE_EDGE, (width, height))
+    return outline, plan.commands
+
+
+def cluster(block):
+    tiles = sorted(macros(block, "mxu_tile"), key=lambda inst: first_index(inst.getName()))
+    srams = macros(block, "fakeram_256x64")
+    if len(tiles) != 4 or len(srams) != 4:
+        sys.exit(f"floorplan: expected 4 tiles and 4 SRAMs, found {len(tiles)} and {len(srams)}")
+    tile_width = microns(block, tiles[0].getMaster().getWidth())
+    tile_height = microns(block, tiles[0].getMaster().getHeight())
+
+    # Outline: bands north and south, strips west and east, a 2 x 2 tile array between
+    width = snap(2 * STRIP + 2 * tile_width + CHANNEL, SITE_WIDTH)
+    height = snap(SOUTH_BAND + 2 * tile_height + CHANNEL + NORTH_BAND, ROW_HEIGHT)
+    log(f"tiles {tile_width} x {tile_height} um, die {width} x {height} um")
+    outline = [f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width} {height}}} -core_area {{0 0 {width} {height}}}"]
+    plan = Floorplan(block)
+
+    # Tiles: north row R0, south row MX, so that every I/O edge faces its own band
+    west = STRIP
+    east = STRIP + tile_width + CHANNEL
+    south = SOUTH_BAND
+    north = SOUTH_BAND + tile_height + CHANNEL
+    places = [(west, north, "R0"), (east, north, "R0"), (west, south, "MX"), (east, south, "MX")]
+    for inst, (x, y, orientation) in zip(tiles, places):
+        plan.macro(inst, x, y, orientation)
+
+    # Top SRAMs in the north band: activation buffers west of the centre, result buffers east,
+    # each pair facing across a pin channel
+    activation = [inst for inst in srams if re.search(r"act", inst.getName())]
+    results = [inst for inst in srams if inst not in activation]
+    sram_width = microns(block, srams[0].getMaster().getWidth())
+    sram_height = microns(block, srams[0].getMaster().getHeight())
+    y = north + tile_height + (NORTH_BAND - sram_height) / 2
+    centre = width / 2
+    pair = 2 * sram_width + SRAM_CHANNEL
+    x = centre - CHANNEL - pair
+    plan.macro(activation[0], x, y, "MY")
+    plan.macro(activation[1], x + sram_width + SRAM_CHANNEL, y, "R0")
+    x = centre + CHANNEL
+    plan.macro(results[0], x, y, "MY")
+    plan.macro(results[1], x + sram_width + SRAM_CHANNEL, y, "R0")
+
+    die = (width, height)
+
+    # North edge: clock and reset at the centre, load stream to the west, result stream to the east
+    plan.pins(ports(block, r"clk|rst_n"), "north", centre - 2.0, centre + 2.0, die)
+    plan.pins(ports(block, r"ld_.*"), "north", STRIP, centre - 4.0, die)
+    plan.pins(ports(block, r"res_.*"), "north", centre + 4.0, width - STRIP, die)
+
+    # West and east edges: the pass-through bus, centred on the horizontal channel
+    channel_middle = south + tile_height + CHANNEL / 2
+    span = 120.0
+    plan.pins(ports(block, r"pt_in_.*"), "west", channel_middle - span / 2, channel_middle + span / 2, die)
+    plan.pins(ports(block, r"pt_out_.*"), "east", channel_middle - span / 2, channel_middle + span / 2, die)
+
+    # South edge: APB to the west, JTAG in the middle, scan to the east
+    plan.pins(ports(block, r"pclk|presetn|apb_.*"), "south", STRIP, centre - 10.0, die)
+    plan.pins(ports(block, r"tck|trst_n|jtag_.*"), "south", centre - 8.0, centre + 8.0, die)
+    plan.pins(ports(block, r"scan_.*"), "south", centre + 10.0, width - STRIP, die)
+    missing = [term.getName() for term in block.getBTerms() if term.getName() not in plan.placed_pins]
+    if missing:
+        sys.exit(f"floorplan: ports without a place: {missing[:8]}")
+    return outline, plan.commands
+
+
+def main():
+    tech, design = load()
+    block = design.getBlock()
+    log(f"{LEVEL}: {len(block.getInsts())} instances, {len(block.getBTerms())} ports")
+    outline, placement = tile(block) if LEVEL == "mxu_tile" else cluster(block)
+    write(f"{BUILD}/outline.tcl", outline)
+    write(f"{BUILD}/placement.tcl", placement)
+
+
+main()

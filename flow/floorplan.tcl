@@ -1,0 +1,38 @@
+# Floorplan
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set build build/flow/$level
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+read_liberty $sram_lib
+if {$level eq "mxu_cluster"} {
+    read_lef build/flow/mxu_tile/views/mxu_tile.lef
+    read_liberty build/flow/mxu_tile/views/mxu_tile_SS.lib
+}
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc constraints/${level}_flow.sdc
+
+# Outline from the generator, then tracks
+source $build/outline.tcl
+source $platform/openRoad/make_tracks.tcl
+
+# Macros and pins from the generator
+source $build/placement.tcl
+
+# Rows and well taps, cut back from the macros
+# The rows keep 3.3 um from a macro's side, so the 6.48 um pin channels between facing SRAMs have no
+# rows at all: rows that short would get no taps, and the channels are kept for wires.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 3.3 -halo_width_y 2
+
+report_design_area
+write_db $build/2_floorplan.odb

@@ -1,0 +1,22 @@
+# Libraries and the last stage's database
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set build build/flow/$level
+
+foreach lib [corner_libs SS] {
+    read_liberty $lib
+}
+read_liberty $sram_lib
+if {$level eq "mxu_cluster"} {
+    read_liberty build/flow/mxu_tile/views/mxu_tile_SS.lib
+}
+
+read_db $build/$::env(STAGE_INPUT)
+read_sdc constraints/${level}_flow.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

@@ -1,0 +1,51 @@
+# Placement
+
+source flow/load.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Routing layers for congestion estimates
+if {$level eq "mxu_tile"} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M6 0.3
+} else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.3
+}
+
+# First placement, then scan chains in placement order
+global_placement -density 0.68 -pad_left 1 -pad_right 1
+source flow/scan_stitch.tcl
+
+# Timing-driven placement from there, with the chains in place
+global_placement -incremental -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# Buffer the ports and long nets, scan enable among them, then repair setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Constraints must time every endpoint
+estimate_parasitics -placement
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "placement: the constraints leave endpoints or registers untimed"
+}
+
+# Timing and area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_place_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/5_place_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.txt
+report_design_area
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v
