@@ -21,7 +21,7 @@ RUNS = [
     ("passthru", "passthru_tb", "passthru.f", []),
     ("regs", "regs_tb", "regs.f", []),
     ("tap", "tap_tb", "tap.f", []),
-    ("mbist_clean", "mbist_tb", "mbist.f", ["+fault=none"]),
+    ("mbist_clean", "mbist_tb", "mbist.f", []),
     ("mbist_fault7", "mbist_tb", "mbist.f", ["+fault=7", "+stuck=1"]),
     ("mbist_fault22", "mbist_tb", "mbist.f", ["+fault=22", "+stuck=0"]),
 ]
@@ -42,9 +42,10 @@ def verilator_run(name, top, file_list, args):
 
 
 def built_before(binary, file_list):
-    sources = [HERE / file_list]
+    sources = [HERE / file_list] + list(HERE.glob("*.svh"))
     for line in (HERE / file_list).read_text().split():
-        sources.append(ROOT / line)
+        if not line.startswith(("+", "-")):
+            sources.append(ROOT / line)
     stamp = binary.stat().st_mtime
     return any(path.stat().st_mtime > stamp for path in sources)
 

@@ -1,3 +1,4 @@
++incdir+tests/topctl
 rtl/sync_2ff.sv
 rtl/mxu_tap.sv
 tests/topctl/tap_tb.sv
