@@ -1,0 +1,1 @@
+# MXU reference model package
