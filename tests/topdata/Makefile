@@ -10,13 +10,15 @@ MODELS = $(ROOT)/tests/tile/icg_model.sv $(ROOT)/tests/tile/fakeram_model.sv
 SRAMS = $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/sram_256x64.sv $(ROOT)/rtl/mxu_scale_store.sv $(MODELS)
 
 BF16_SOURCES = $(ROOT)/rtl/mxu_bf16.sv $(HERE)/bf16_tb.sv
+SEQ_SOURCES = $(ROOT)/rtl/mxu_pkg.sv $(SRAMS) $(ROOT)/rtl/mxu_act_buf.sv $(ROOT)/rtl/mxu_seq.sv $(ROOT)/rtl/mxu_bf16.sv \
+	$(ROOT)/rtl/mxu_drain.sv $(HERE)/tile_model.sv $(HERE)/seq_tb.sv
 LOAD_SOURCES = $(ROOT)/rtl/mxu_pkg.sv $(SRAMS) $(ROOT)/rtl/mxu_load.sv $(ROOT)/rtl/mxu_act_buf.sv $(HERE)/load_tb.sv
 
-.PHONY: test selftest bf16 bf16-selftest load load-selftest check-simulator
+.PHONY: test selftest bf16 bf16-selftest load load-selftest seq seq-stall seq-selftest check-simulator
 
-test: bf16 load
+test: bf16 load seq seq-stall
 
-selftest: bf16-selftest load-selftest
+selftest: bf16-selftest load-selftest seq-selftest
 
 # compare the converter with the model over edge and random raw words
 bf16: check-simulator
@@ -27,6 +29,14 @@ bf16: check-simulator
 # route every target, pace the beats and read vectors back with their scales
 load: check-simulator
 	$(call simulate,load_tb,$(LOAD_SOURCES),+seed=$(SEED))
+
+# issue passes with short rows, every format and full-rate rows, res_ready always high
+seq: check-simulator
+	$(call simulate,seq_tb,$(SEQ_SOURCES),+seed=$(SEED) +stall=0)
+
+# the same jobs with res_ready low for long random stretches
+seq-stall: check-simulator
+	$(call simulate,seq_tb,$(SEQ_SOURCES),+seed=$(SEED) +stall=1)
 
 # show that one wrong expected bit fails the run
 bf16-selftest: check-simulator
@@ -44,6 +54,14 @@ load-selftest: check-simulator
 	  echo "load-selftest: a corrupted address passed"; exit 1; \
 	else \
 	  echo "load-selftest: the corrupted address was caught"; \
+	fi
+
+# show that one wrong expected result bit fails the run
+seq-selftest: check-simulator
+	if $(call simulate,seq_tb,$(SEQ_SOURCES),+seed=$(SEED) +stall=0 +corrupt); then \
+	  echo "seq-selftest: a corrupted result passed"; exit 1; \
+	else \
+	  echo "seq-selftest: the corrupted result was caught"; \
 	fi
 
 check-simulator:

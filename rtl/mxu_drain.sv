@@ -1,0 +1,361 @@
+// Result drain and stream
+module mxu_drain
+  import mxu_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_mode,
+
+  input  logic [3:0]       tile_valid,
+  input  logic [3:0][63:0] tile_data,
+
+  input  logic             job_start,
+  input  logic             pass_reserve,
+  input  logic             pass_final,
+  output logic             pass_room,
+  output logic             job_done,
+  output logic [31:0]      res_count,
+  output logic             drain_idle,
+
+  output logic             res_valid,
+  input  logic             res_ready,
+  output logic [127:0]     res_data,
+  output logic             res_last,
+
+  input  logic             mbist_run,
+  input  logic             mbist_clear,
+  input  logic             mbist_read,
+  input  logic             mbist_write,
+  input  logic [7:0]       mbist_addr,
+  input  logic             mbist_data,
+  input  logic             mbist_expect,
+  output logic [1:0]       mbist_fail
+);
+
+  // depth of the BF16 converters, in registers
+  localparam int CONVERT_STAGES = 4;
+
+  localparam int DEPTH = 256;
+  localparam logic [8:0] SEAL_ABOVE = 9'(DEPTH - LANES);
+
+  localparam logic [2:0] BUFFER_EMPTY = 3'd0;
+  localparam logic [2:0] BUFFER_OPEN = 3'd1;
+  localparam logic [2:0] BUFFER_SEALED = 3'd2;
+  localparam logic [2:0] BUFFER_READY = 3'd3;
+  localparam logic [2:0] BUFFER_SENDING = 3'd4;
+
+  logic [3:0]        land_valid;
+  logic [3:0][63:0]  land_data;
+  logic [3:0]        cross_valid;
+  logic [3:0][63:0]  cross_data;
+  logic [CONVERT_STAGES-1:0] convert_valid;
+  logic [3:0][15:0]  converted;
+
+  logic [1:0][2:0]   state;
+  logic [1:0][8:0]   reserved;
+  logic [1:0]        job_last;
+  logic              reserve_sel;
+  logic              write_sel;
+  logic [7:0]        write_addr;
+  logic              write_valid;
+  logic [8:0]        reserve_base;
+  logic [8:0]        reserve_count;
+  logic              seal;
+  logic              write_closes;
+
+  logic              stream_active;
+  logic              stream_sel;
+  logic [8:0]        stream_count;
+  logic              stream_last;
+  logic [7:0]        read_addr;
+  logic              odd_next;
+  logic [1:0]        owed;
+  logic              stream_start;
+  logic              read_even;
+  logic              read;
+  logic              read_final;
+
+  logic [1:0]        tag_valid;
+  logic [1:0]        tag_sel;
+  logic [1:0]        tag_end;
+  logic [1:0]        tag_single;
+  logic [1:0]        tag_last;
+  logic [63:0]       low_word;
+  logic [63:0]       read_word;
+
+  logic              beat_valid;
+  logic [129:0]      beat;
+  logic [1:0]        hold_count;
+  logic [1:0][129:0] hold;
+  logic              out_load;
+  logic [129:0]      out_next;
+  logic              res_single;
+  logic              push;
+  logic              pop;
+
+  logic [1:0]        sram_ce;
+  logic [1:0]        sram_we;
+  logic [1:0][7:0]   sram_addr;
+  logic [1:0][63:0]  sram_rdata;
+
+  // land the tile results beside each tile, then carry them to the drain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= 4'd0;
+      cross_valid <= 4'd0;
+    end else begin
+      land_valid <= tile_valid;
+      cross_valid <= land_valid;
+    end
+  end
+
+  for (genvar t = 0; t < 4; t++) begin : g_tile
+    always_ff @(posedge clk) begin
+      if (tile_valid[t]) begin
+        land_data[t] <= tile_data[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (land_valid[t]) begin
+        cross_data[t] <= land_data[t];
+      end
+    end
+
+    mxu_bf16 u_bf16 (
+      .clk (clk),
+      .raw (cross_data[t]),
+      .bf16(converted[t])
+    );
+  end
+
+  // follow the words through the converters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      convert_valid <= '0;
+    end else begin
+      convert_valid <= {convert_valid[CONVERT_STAGES-2:0], |cross_valid};
+    end
+  end
+
+  assign write_valid = convert_valid[CONVERT_STAGES-1];
+
+  // reserve a pass in the filling buffer, and seal it when full or at the job end
+  assign reserve_base = state[reserve_sel] == BUFFER_EMPTY ? 9'd0 : reserved[reserve_sel];
+  assign reserve_count = reserve_base + 9'(LANES);
+  assign seal = pass_final || reserve_count > SEAL_ABOVE;
+  assign pass_room = state[reserve_sel] == BUFFER_EMPTY || state[reserve_sel] == BUFFER_OPEN;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_sel <= 1'b0;
+    end else if (pass_reserve && seal) begin
+      reserve_sel <= !reserve_sel;
+    end
+  end
+
+  // write one word a cycle and close a sealed buffer at its last word
+  assign write_closes = write_valid && state[write_sel] == BUFFER_SEALED && {1'b0, write_addr} + 9'd1 == reserved[write_sel];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_sel <= 1'b0;
+      write_addr <= 8'd0;
+    end else if (write_closes) begin
+      write_sel <= !write_sel;
+      write_addr <= 8'd0;
+    end else if (write_valid) begin
+      write_addr <= write_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_done <= 1'b0;
+    end else begin
+      job_done <= write_closes && job_last[write_sel];
+    end
+  end
+
+  // step each buffer through fill, close and send
+  for (genvar b = 0; b < 2; b++) begin : g_state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[b] <= BUFFER_EMPTY;
+      end else if (pass_reserve && reserve_sel == 1'(b)) begin
+        state[b] <= seal ? BUFFER_SEALED : BUFFER_OPEN;
+      end else if (write_closes && write_sel == 1'(b)) begin
+        state[b] <= BUFFER_READY;
+      end else if (stream_start && stream_sel == 1'(b)) begin
+        state[b] <= BUFFER_SENDING;
+      end else if (read && read_final && stream_sel == 1'(b)) begin
+        state[b] <= BUFFER_EMPTY;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pass_reserve && reserve_sel == 1'(b)) begin
+        reserved[b] <= reserve_count;
+        job_last[b] <= pass_final;
+      end
+    end
+  end
+
+  // send a closed buffer, reading a beat ahead only while the hold has space
+  assign stream_start = !stream_active && state[stream_sel] == BUFFER_READY;
+  assign read_even = stream_active && !odd_next && owed != 2'd2;
+  assign read = read_even || odd_next;
+  assign read_final = {1'b0, read_addr} + 9'd1 == stream_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+      stream_sel <= 1'b0;
+      odd_next <= 1'b0;
+    end else if (stream_start) begin
+      stream_active <= 1'b1;
+    end else if (read) begin
+      odd_next <= read_even && !read_final;
+      if (read_final) begin
+        stream_active <= 1'b0;
+        stream_sel <= !stream_sel;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      stream_count <= reserved[stream_sel];
+      stream_last <= job_last[stream_sel];
+      read_addr <= 8'd0;
+    end else if (read) begin
+      read_addr <= read_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 2'd0;
+    end else begin
+      owed <= owed + 2'(read_even) - 2'(out_load);
+    end
+  end
+
+  // tag each read until its word leaves the SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= 2'b00;
+    end else begin
+      tag_valid <= {tag_valid[0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_sel <= {tag_sel[0], stream_sel};
+    tag_end <= {tag_end[0], odd_next || read_final};
+    tag_single <= {tag_single[0], read_even && read_final};
+    tag_last <= {tag_last[0], stream_last && read_final};
+  end
+
+  assign read_word = sram_rdata[tag_sel[1]];
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[1] && !tag_end[1]) begin
+      low_word <= read_word;
+    end
+  end
+
+  // pair the words into beats, the earlier word low
+  assign beat_valid = tag_valid[1] && tag_end[1];
+  assign beat = {tag_single[1], tag_last[1], tag_single[1] ? {64'd0, read_word} : {read_word, low_word}};
+
+  // move beats through a two-entry hold to the output register
+  assign out_load = !res_valid && (hold_count != 2'd0 || beat_valid);
+  assign out_next = hold_count != 2'd0 ? hold[0] : beat;
+  assign pop = out_load && hold_count != 2'd0;
+  assign push = beat_valid && !(out_load && hold_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= 2'd0;
+    end else begin
+      hold_count <= hold_count + 2'(push) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      hold[0] <= (push && hold_count == 2'd1) ? beat : hold[1];
+    end else if (push && hold_count == 2'd0) begin
+      hold[0] <= beat;
+    end
+
+    if (push && hold_count == (pop ? 2'd2 : 2'd1)) begin
+      hold[1] <= beat;
+    end
+  end
+
+  // present each beat from flops, and reload only after it has gone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_last <= 1'b0;
+      res_single <= 1'b0;
+    end else if (res_valid) begin
+      res_valid <= !res_ready;
+    end else if (out_load) begin
+      res_valid <= 1'b1;
+      res_last <= out_next[128];
+      res_single <= out_next[129];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      res_data <= out_next[127:0];
+    end
+  end
+
+  // count the words sent since START
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_start) begin
+      res_count <= 32'd0;
+    end else if (res_valid && res_ready) begin
+      res_count <= res_count + (res_single ? 32'd1 : 32'd2);
+    end
+  end
+
+  assign drain_idle = state[0] == BUFFER_EMPTY && state[1] == BUFFER_EMPTY && owed == 2'd0 && !res_valid;
+
+  // result buffers
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write_valid && write_sel == 1'(b);
+    assign read_here = read && stream_sel == 1'(b);
+    assign sram_ce[b] = write_here || read_here;
+    assign sram_we[b] = write_here;
+    assign sram_addr[b] = write_here ? write_addr : read_addr;
+
+    sram_256x64 u_sram (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_mode   (scan_mode),
+      .ce          (sram_ce[b]),
+      .we          (sram_we[b]),
+      .addr        (sram_addr[b]),
+      .wdata       (converted),
+      .rdata       (sram_rdata[b]),
+      .mbist_run   (mbist_run),
+      .mbist_clear (mbist_clear),
+      .mbist_read  (mbist_read),
+      .mbist_write (mbist_write),
+      .mbist_addr  (mbist_addr),
+      .mbist_data  (mbist_data),
+      .mbist_expect(mbist_expect),
+      .mbist_fail  (mbist_fail[b])
+    );
+  end
+
+endmodule
