@@ -345,7 +345,8 @@ Registers
 
 The registers are 32 bits wide at word addresses in a 4 KiB window. Accesses
 to other addresses read zero and are refused with ``apb_pslverr``. Fields not
-listed read zero.
+listed read zero. A write to a read-only register is ignored without an error,
+and ``CTRL`` reads zero.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +397,9 @@ listed read zero.
 A write to JOB_* or a START while ``busy`` is refused with ``apb_pslverr`` and
 changes nothing. An ``LD_DESC`` write while a descriptor is armed is refused.
 A START with K or R or V zero, or breaking the bounds under Scales, is refused
-and sets ``cfg_error``.
+and sets ``cfg_error``. A refused ``CTRL`` write leaves CLEAR_ERR undone, and an
+error raised in the same cycle as CLEAR_ERR stays set. ``RES_COUNT`` is cleared
+by START and counts every result word sent after it, padding words excluded.
 
 Reset
 -----
@@ -407,7 +410,8 @@ core and APB logic resets synchronously, because no scan flop of the kit has an
 asynchronous reset. Only the TAP uses asynchronous reset flops. Each clock runs
 while its reset is asserted.
 
-Core reset alone clears jobs, loads, buffers, results and registers. While it
+Core reset alone clears jobs, loads, buffers, results and registers, and stops
+a running MBIST without setting done. While it
 is asserted ``ld_ready`` and ``res_valid`` are low, and an APB access waits with
 ``apb_pready`` low until the reset has ended and then takes effect once on the
 reset state. An access that the core side has already performed when the reset
@@ -447,8 +451,10 @@ MBIST. One March C- controller drives all 24 SRAMs in parallel through a
 broadcast command bus, with a compare stage and sticky fail flag beside each
 SRAM. The sequence is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
 up(r0) over 256 addresses, with all-zero and all-one words. It starts once the
-cluster is idle (no job, no armed descriptor) and holds loads and START off
-while it runs. SRAM contents are undefined afterwards.
+cluster is idle (no job, no armed descriptor, no result waiting to be sent).
+From the start request until the run ends, START and ``LD_DESC`` writes are
+refused with ``apb_pslverr`` and ``ld_ready`` is low. SRAM contents, buffered
+vectors included, are undefined afterwards.
 
 .. list-table:: MBIST fail flags
    :header-rows: 1
@@ -529,7 +535,8 @@ Cluster ports
 
 Both streams are valid/ready: a beat passes in a cycle where valid and ready
 are both high, and valid, once high, stays high with its data stable until the
-beat passes.
+beat passes. Every functional output is driven from a flop. ``jtag_tdo`` is low
+outside the Shift-IR and Shift-DR states.
 
 Structure
 ---------
