@@ -20,20 +20,20 @@ module mxu_lane (
   output logic [63:0] out_result
 );
 
+
   logic                  s2_valid;
   logic                  s2_first;
   logic                  s2_last;
-  logic [2:0]            s2_fmt;
+  logic                  s2_int8;
   logic [15:0][3:0][3:0] s2_primitive;
   logic [15:0]           s2_sign;
   logic [15:0]           s2_live;
-  logic [15:0]           s2_high;
+  logic [15:0]           s2_boost;
   logic [15:0][4:0]      s2_wexp;
   logic [15:0][4:0]      s2_aexp;
-  logic [7:0]            s2_wscale_lo;
-  logic [7:0]            s2_wscale_hi;
-  logic [7:0]            s2_ascale_lo;
-  logic [7:0]            s2_ascale_hi;
+  logic [6:0]            s2_offset;
+  logic [9:0]            s2_base_boost;
+  logic [9:0]            s2_base_plain;
   logic                  s2_nan;
   logic                  s2_pinf;
   logic                  s2_ninf;
@@ -41,11 +41,12 @@ module mxu_lane (
   logic                  s3_valid;
   logic                  s3_first;
   logic                  s3_last;
-  logic [2:0]            s3_fmt;
-  logic [15:0][15:0]     s3_product;
+  logic [15:0][14:0]     s3_product;
   logic [15:0]           s3_sign;
-  logic [15:0][9:0]      s3_exp;
-  logic [3:0][10:0]      s3_max;
+  logic [15:0][7:0]      s3_exp;
+  logic [3:0][9:0]       s3_max;
+  logic [9:0]            s3_base_boost;
+  logic [9:0]            s3_base_plain;
   logic                  s3_nan;
   logic                  s3_pinf;
   logic                  s3_ninf;
@@ -53,10 +54,9 @@ module mxu_lane (
   logic                  s4_valid;
   logic                  s4_first;
   logic                  s4_last;
-  logic [2:0]            s4_fmt;
-  logic [15:0][23:0]     s4_term;
+  logic [15:0][22:0]     s4_term;
   logic [15:0]           s4_sign;
-  logic [9:0]            s4_max;
+  logic [11:0]           s4_base;
   logic                  s4_nan;
   logic                  s4_pinf;
   logic                  s4_ninf;
@@ -70,113 +70,115 @@ module mxu_lane (
   logic                  s5_pinf;
   logic                  s5_ninf;
 
+  logic [11:0]           acc_exp_next;
+
   logic                  s6_valid;
   logic                  s6_first;
   logic                  s6_last;
-  logic [29:0]           s6_term;
+  logic [25:0]           s6_term;
   logic [11:0]           s6_exp;
-  logic                  s6_smaller;
+  logic                  s6_keep_acc;
+  logic                  s6_shift_term;
+  logic                  s6_shift_acc;
+  logic                  s6_take_exp;
   logic [5:0]            s6_shift;
   logic                  s6_nan;
   logic                  s6_pinf;
   logic                  s6_ninf;
 
-  logic [11:0]           acc_exp_next;
-
   // S2: organizer and primitives
   mxu_lane_organizer u_organizer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in_valid    (in_valid),
-    .in_fmt      (in_fmt),
-    .in_half     (in_half),
-    .in_first    (in_first),
-    .in_last     (in_last),
-    .in_weight   (in_weight),
-    .in_act      (in_act),
-    .in_wscale_lo(in_wscale_lo),
-    .in_wscale_hi(in_wscale_hi),
-    .in_ascale_lo(in_ascale_lo),
-    .in_ascale_hi(in_ascale_hi),
-    .in_split    (in_split),
-    .s2_valid    (s2_valid),
-    .s2_first    (s2_first),
-    .s2_last     (s2_last),
-    .s2_fmt      (s2_fmt),
-    .s2_primitive(s2_primitive),
-    .s2_sign     (s2_sign),
-    .s2_live     (s2_live),
-    .s2_high     (s2_high),
-    .s2_wexp     (s2_wexp),
-    .s2_aexp     (s2_aexp),
-    .s2_wscale_lo(s2_wscale_lo),
-    .s2_wscale_hi(s2_wscale_hi),
-    .s2_ascale_lo(s2_ascale_lo),
-    .s2_ascale_hi(s2_ascale_hi),
-    .s2_nan      (s2_nan),
-    .s2_pinf     (s2_pinf),
-    .s2_ninf     (s2_ninf)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (in_valid),
+    .in_fmt       (in_fmt),
+    .in_half      (in_half),
+    .in_first     (in_first),
+    .in_last      (in_last),
+    .in_weight    (in_weight),
+    .in_act       (in_act),
+    .in_wscale_lo (in_wscale_lo),
+    .in_wscale_hi (in_wscale_hi),
+    .in_ascale_lo (in_ascale_lo),
+    .in_ascale_hi (in_ascale_hi),
+    .in_split     (in_split),
+    .s2_valid     (s2_valid),
+    .s2_first     (s2_first),
+    .s2_last      (s2_last),
+    .s2_int8      (s2_int8),
+    .s2_primitive (s2_primitive),
+    .s2_sign      (s2_sign),
+    .s2_live      (s2_live),
+    .s2_boost     (s2_boost),
+    .s2_wexp      (s2_wexp),
+    .s2_aexp      (s2_aexp),
+    .s2_offset    (s2_offset),
+    .s2_base_boost(s2_base_boost),
+    .s2_base_plain(s2_base_plain),
+    .s2_nan       (s2_nan),
+    .s2_pinf      (s2_pinf),
+    .s2_ninf      (s2_ninf)
   );
 
   // S3: concatenate-shift tree, exponent add, first maximum levels
   mxu_lane_tree u_tree (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .s2_valid    (s2_valid),
-    .s2_first    (s2_first),
-    .s2_last     (s2_last),
-    .s2_fmt      (s2_fmt),
-    .s2_primitive(s2_primitive),
-    .s2_sign     (s2_sign),
-    .s2_live     (s2_live),
-    .s2_high     (s2_high),
-    .s2_wexp     (s2_wexp),
-    .s2_aexp     (s2_aexp),
-    .s2_wscale_lo(s2_wscale_lo),
-    .s2_wscale_hi(s2_wscale_hi),
-    .s2_ascale_lo(s2_ascale_lo),
-    .s2_ascale_hi(s2_ascale_hi),
-    .s2_nan      (s2_nan),
-    .s2_pinf     (s2_pinf),
-    .s2_ninf     (s2_ninf),
-    .s3_valid    (s3_valid),
-    .s3_first    (s3_first),
-    .s3_last     (s3_last),
-    .s3_fmt      (s3_fmt),
-    .s3_product  (s3_product),
-    .s3_sign     (s3_sign),
-    .s3_exp      (s3_exp),
-    .s3_max      (s3_max),
-    .s3_nan      (s3_nan),
-    .s3_pinf     (s3_pinf),
-    .s3_ninf     (s3_ninf)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s2_valid     (s2_valid),
+    .s2_first     (s2_first),
+    .s2_last      (s2_last),
+    .s2_int8      (s2_int8),
+    .s2_primitive (s2_primitive),
+    .s2_sign      (s2_sign),
+    .s2_live      (s2_live),
+    .s2_boost     (s2_boost),
+    .s2_wexp      (s2_wexp),
+    .s2_aexp      (s2_aexp),
+    .s2_offset    (s2_offset),
+    .s2_base_boost(s2_base_boost),
+    .s2_base_plain(s2_base_plain),
+    .s2_nan       (s2_nan),
+    .s2_pinf      (s2_pinf),
+    .s2_ninf      (s2_ninf),
+    .s3_valid     (s3_valid),
+    .s3_first     (s3_first),
+    .s3_last      (s3_last),
+    .s3_product   (s3_product),
+    .s3_sign      (s3_sign),
+    .s3_exp       (s3_exp),
+    .s3_max       (s3_max),
+    .s3_base_boost(s3_base_boost),
+    .s3_base_plain(s3_base_plain),
+    .s3_nan       (s3_nan),
+    .s3_pinf      (s3_pinf),
+    .s3_ninf      (s3_ninf)
   );
 
-  // S4: maximum and alignment
+  // S4: last maximum levels and alignment
   mxu_lane_align u_align (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .s3_valid  (s3_valid),
-    .s3_first  (s3_first),
-    .s3_last   (s3_last),
-    .s3_fmt    (s3_fmt),
-    .s3_product(s3_product),
-    .s3_sign   (s3_sign),
-    .s3_exp    (s3_exp),
-    .s3_max    (s3_max),
-    .s3_nan    (s3_nan),
-    .s3_pinf   (s3_pinf),
-    .s3_ninf   (s3_ninf),
-    .s4_valid  (s4_valid),
-    .s4_first  (s4_first),
-    .s4_last   (s4_last),
-    .s4_fmt    (s4_fmt),
-    .s4_term   (s4_term),
-    .s4_sign   (s4_sign),
-    .s4_max    (s4_max),
-    .s4_nan    (s4_nan),
-    .s4_pinf   (s4_pinf),
-    .s4_ninf   (s4_ninf)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s3_valid     (s3_valid),
+    .s3_first     (s3_first),
+    .s3_last      (s3_last),
+    .s3_product   (s3_product),
+    .s3_sign      (s3_sign),
+    .s3_exp       (s3_exp),
+    .s3_max       (s3_max),
+    .s3_base_boost(s3_base_boost),
+    .s3_base_plain(s3_base_plain),
+    .s3_nan       (s3_nan),
+    .s3_pinf      (s3_pinf),
+    .s3_ninf      (s3_ninf),
+    .s4_valid     (s4_valid),
+    .s4_first     (s4_first),
+    .s4_last      (s4_last),
+    .s4_term      (s4_term),
+    .s4_sign      (s4_sign),
+    .s4_base      (s4_base),
+    .s4_nan       (s4_nan),
+    .s4_pinf      (s4_pinf),
+    .s4_ninf      (s4_ninf)
   );
 
   // S5: lane adder
@@ -186,10 +188,9 @@ module mxu_lane (
     .s4_valid(s4_valid),
     .s4_first(s4_first),
     .s4_last (s4_last),
-    .s4_fmt  (s4_fmt),
     .s4_term (s4_term),
     .s4_sign (s4_sign),
-    .s4_max  (s4_max),
+    .s4_base (s4_base),
     .s4_nan  (s4_nan),
     .s4_pinf (s4_pinf),
     .s4_ninf (s4_ninf),
@@ -205,46 +206,52 @@ module mxu_lane (
 
   // S6: normalize and exponent difference
   mxu_lane_normalize u_normalize (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .s5_valid    (s5_valid),
-    .s5_first    (s5_first),
-    .s5_last     (s5_last),
-    .s5_sum      (s5_sum),
-    .s5_base     (s5_base),
-    .s5_nan      (s5_nan),
-    .s5_pinf     (s5_pinf),
-    .s5_ninf     (s5_ninf),
-    .acc_exp_next(acc_exp_next),
-    .s6_valid    (s6_valid),
-    .s6_first    (s6_first),
-    .s6_last     (s6_last),
-    .s6_term     (s6_term),
-    .s6_exp      (s6_exp),
-    .s6_smaller  (s6_smaller),
-    .s6_shift    (s6_shift),
-    .s6_nan      (s6_nan),
-    .s6_pinf     (s6_pinf),
-    .s6_ninf     (s6_ninf)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s5_valid     (s5_valid),
+    .s5_first     (s5_first),
+    .s5_last      (s5_last),
+    .s5_sum       (s5_sum),
+    .s5_base      (s5_base),
+    .s5_nan       (s5_nan),
+    .s5_pinf      (s5_pinf),
+    .s5_ninf      (s5_ninf),
+    .acc_exp_next (acc_exp_next),
+    .s6_valid     (s6_valid),
+    .s6_first     (s6_first),
+    .s6_last      (s6_last),
+    .s6_term      (s6_term),
+    .s6_exp       (s6_exp),
+    .s6_keep_acc  (s6_keep_acc),
+    .s6_shift_term(s6_shift_term),
+    .s6_shift_acc (s6_shift_acc),
+    .s6_take_exp  (s6_take_exp),
+    .s6_shift     (s6_shift),
+    .s6_nan       (s6_nan),
+    .s6_pinf      (s6_pinf),
+    .s6_ninf      (s6_ninf)
   );
 
   // S7 and S8: accumulate and raw result
   mxu_lane_accumulate u_accumulate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .s6_valid    (s6_valid),
-    .s6_first    (s6_first),
-    .s6_last     (s6_last),
-    .s6_term     (s6_term),
-    .s6_exp      (s6_exp),
-    .s6_smaller  (s6_smaller),
-    .s6_shift    (s6_shift),
-    .s6_nan      (s6_nan),
-    .s6_pinf     (s6_pinf),
-    .s6_ninf     (s6_ninf),
-    .acc_exp_next(acc_exp_next),
-    .out_valid   (out_valid),
-    .out_result  (out_result)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .s6_valid     (s6_valid),
+    .s6_first     (s6_first),
+    .s6_last      (s6_last),
+    .s6_term      (s6_term),
+    .s6_exp       (s6_exp),
+    .s6_keep_acc  (s6_keep_acc),
+    .s6_shift_term(s6_shift_term),
+    .s6_shift_acc (s6_shift_acc),
+    .s6_take_exp  (s6_take_exp),
+    .s6_shift     (s6_shift),
+    .s6_nan       (s6_nan),
+    .s6_pinf      (s6_pinf),
+    .s6_ninf      (s6_ninf),
+    .acc_exp_next (acc_exp_next),
+    .out_valid    (out_valid),
+    .out_result   (out_result)
   );
 
 endmodule

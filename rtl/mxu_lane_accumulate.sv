@@ -6,9 +6,12 @@ module mxu_lane_accumulate (
   input  logic        s6_valid,
   input  logic        s6_first,
   input  logic        s6_last,
-  input  logic [29:0] s6_term,
+  input  logic [25:0] s6_term,
   input  logic [11:0] s6_exp,
-  input  logic        s6_smaller,
+  input  logic        s6_keep_acc,
+  input  logic        s6_shift_term,
+  input  logic        s6_shift_acc,
+  input  logic        s6_take_exp,
   input  logic [5:0]  s6_shift,
   input  logic        s6_nan,
   input  logic        s6_pinf,
@@ -26,30 +29,27 @@ module mxu_lane_accumulate (
   logic        row_pinf;
   logic        row_ninf;
   logic        close;
+  logic [54:0] result;
 
   logic [39:0] term;
   logic [39:0] kept;
   logic signed [39:0] moved;
   logic signed [39:0] aligned;
-  logic [39:0] acc_next;
 
   // pick the term that stays and the one that shifts
-  assign term = {{10{s6_term[29]}}, s6_term};
-  assign kept = s6_smaller ? acc : term;
-  assign moved = s6_first ? 40'd0 : (s6_smaller ? term : acc);
+  assign term = {{10{s6_term[25]}}, s6_term, 4'd0};
+  assign kept = s6_keep_acc ? acc : term;
+  assign moved = (term & {40{s6_shift_term}}) | (acc & {40{s6_shift_acc}});
 
   // shift the smaller term and add
   assign aligned = moved >>> s6_shift;
-  assign acc_next = kept + aligned;
 
-  assign acc_exp_next = (s6_valid && !s6_smaller) ? s6_exp : acc_exp;
+  assign acc_exp_next = s6_take_exp ? s6_exp : acc_exp;
 
   // accumulate
   always_ff @(posedge clk) begin
-    if (s6_valid) begin
-      acc <= acc_next;
-      acc_exp <= acc_exp_next;
-    end
+    acc <= kept + aligned;
+    acc_exp <= acc_exp_next;
   end
 
   // keep the row's special flags
@@ -80,8 +80,10 @@ module mxu_lane_accumulate (
 
   always_ff @(posedge clk) begin
     if (close) begin
-      out_result <= {9'd0, row_ninf, row_pinf, row_nan, acc_exp, acc};
+      result <= {row_ninf, row_pinf, row_nan, acc_exp, acc};
     end
   end
+
+  assign out_result = {9'd0, result};
 
 endmodule

@@ -5,6 +5,7 @@ module mxu_lane_csa #(
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
   input  logic [WIDTH-1:0] c,
+  input  logic             carry_in,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
@@ -13,6 +14,6 @@ module mxu_lane_csa #(
 
   assign sum = a ^ b ^ c;
   assign majority = (a & b) | (a & c) | (b & c);
-  assign carry = {majority[WIDTH-2:0], 1'b0};
+  assign carry = {majority[WIDTH-2:0], carry_in};
 
 endmodule

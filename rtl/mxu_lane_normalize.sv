@@ -17,9 +17,12 @@ module mxu_lane_normalize (
   output logic        s6_valid,
   output logic        s6_first,
   output logic        s6_last,
-  output logic [29:0] s6_term,
+  output logic [25:0] s6_term,
   output logic [11:0] s6_exp,
-  output logic        s6_smaller,
+  output logic        s6_keep_acc,
+  output logic        s6_shift_term,
+  output logic        s6_shift_acc,
+  output logic        s6_take_exp,
   output logic [5:0]  s6_shift,
   output logic        s6_nan,
   output logic        s6_pinf,
@@ -36,6 +39,10 @@ module mxu_lane_normalize (
   logic [12:0] behind;
   logic        smaller;
   logic [5:0]  shift;
+  logic        keep_acc;
+  logic        shift_term;
+  logic        shift_acc;
+  logic        take_exp;
 
   // find the leading one of the magnitude
   assign magnitude = s5_sum[25] ? 26'd0 - s5_sum : s5_sum;
@@ -47,7 +54,8 @@ module mxu_lane_normalize (
   );
 
   // Shift the signed sum, not the magnitude. Only redundant sign bits leave
-  // at the top, so the term is the signed normalized magnitude.
+  // at the top, so the term is the signed normalized magnitude. Its low four
+  // bits are always zero and are not registered.
   assign term = {s5_sum, 4'd0} << leading;
 
   // A zero sum gets the lowest exponent.
@@ -60,23 +68,24 @@ module mxu_lane_normalize (
   assign behind = 13'(leading) - gap;
 
   // A zero sum adds nothing, so it leaves the accumulator exponent alone.
+  assign smaller = zero || ahead[12];
+
   always_comb begin
-    smaller = 1'b0;
-    shift = 6'd0;
-    if (s5_first) begin
-      smaller = 1'b0;
-      shift = 6'd0;
-    end else if (zero) begin
-      smaller = 1'b1;
+    if (s5_first || zero) begin
       shift = 6'd0;
     end else if (ahead[12]) begin
-      smaller = 1'b1;
       shift = |behind[12:6] ? 6'd63 : behind[5:0];
     end else begin
-      smaller = 1'b0;
       shift = |ahead[12:6] ? 6'd63 : ahead[5:0];
     end
   end
+
+  // Decode the S7 operand selects here, so the loop sees only flops. An idle
+  // cycle adds zero to the accumulator and keeps its exponent.
+  assign keep_acc = !s5_valid || (!s5_first && smaller);
+  assign shift_term = s5_valid && !s5_first && smaller;
+  assign shift_acc = s5_valid && !s5_first && !smaller;
+  assign take_exp = s5_valid && (s5_first || !smaller);
 
   // register S6
   always_ff @(posedge clk) begin
@@ -84,6 +93,10 @@ module mxu_lane_normalize (
       s6_valid <= 1'b0;
       s6_first <= 1'b0;
       s6_last <= 1'b0;
+      s6_keep_acc <= 1'b1;
+      s6_shift_term <= 1'b0;
+      s6_shift_acc <= 1'b0;
+      s6_take_exp <= 1'b0;
       s6_nan <= 1'b0;
       s6_pinf <= 1'b0;
       s6_ninf <= 1'b0;
@@ -91,6 +104,10 @@ module mxu_lane_normalize (
       s6_valid <= s5_valid;
       s6_first <= s5_first;
       s6_last <= s5_last;
+      s6_keep_acc <= keep_acc;
+      s6_shift_term <= shift_term;
+      s6_shift_acc <= shift_acc;
+      s6_take_exp <= take_exp;
       s6_nan <= s5_nan;
       s6_pinf <= s5_pinf;
       s6_ninf <= s5_ninf;
@@ -98,9 +115,8 @@ module mxu_lane_normalize (
   end
 
   always_ff @(posedge clk) begin
-    s6_term <= term;
+    s6_term <= term[29:4];
     s6_exp <= exponent;
-    s6_smaller <= smaller;
     s6_shift <= shift;
   end
 

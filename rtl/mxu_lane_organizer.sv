@@ -21,47 +21,84 @@ module mxu_lane_organizer
   output logic                  s2_valid,
   output logic                  s2_first,
   output logic                  s2_last,
-  output logic [2:0]            s2_fmt,
+  output logic                  s2_int8,
   output logic [15:0][3:0][3:0] s2_primitive,
   output logic [15:0]           s2_sign,
   output logic [15:0]           s2_live,
-  output logic [15:0]           s2_high,
+  output logic [15:0]           s2_boost,
   output logic [15:0][4:0]      s2_wexp,
   output logic [15:0][4:0]      s2_aexp,
-  output logic [7:0]            s2_wscale_lo,
-  output logic [7:0]            s2_wscale_hi,
-  output logic [7:0]            s2_ascale_lo,
-  output logic [7:0]            s2_ascale_hi,
+  output logic [6:0]            s2_offset,
+  output logic [9:0]            s2_base_boost,
+  output logic [9:0]            s2_base_plain,
   output logic                  s2_nan,
   output logic                  s2_pinf,
   output logic                  s2_ninf
 );
 
-  logic             is_int8;
-  logic             is_fp8;
-  logic             is_fp6;
-  logic             scale_nan_lo;
-  logic             scale_nan_hi;
-  logic [3:0]       int8_wsign;
-  logic [3:0]       int8_asign;
-  logic [3:0][7:0]  int8_wmag;
-  logic [3:0][7:0]  int8_amag;
-  logic [15:0]      group_nan;
-  logic [15:0]      group_pinf;
-  logic [15:0]      group_ninf;
+  logic                  is_int8;
+  logic                  is_fp8;
+  logic                  is_fp6;
+  logic                  scale_nan_lo;
+  logic                  scale_nan_hi;
+  logic [8:0]            scale_lo;
+  logic [8:0]            scale_hi;
+  logic [9:0]            scale_diff;
+  logic                  high_boost;
+  logic [9:0]            scale_gap;
+  logic [6:0]            offset;
+  logic [9:0]            format_offset;
+  logic [9:0]            base_lo;
+  logic [9:0]            base_hi;
+  logic [3:0]            int8_wsign;
+  logic [3:0]            int8_asign;
+  logic [3:0][7:0]       int8_wmag;
+  logic [3:0][7:0]       int8_amag;
+  logic [15:0]           group_nan;
+  logic [15:0]           group_pinf;
+  logic [15:0]           group_ninf;
   logic [15:0][3:0][3:0] primitives;
-  logic [15:0]      sign;
-  logic [15:0]      live;
-  logic [15:0]      high;
-  logic [15:0][4:0] wexp;
-  logic [15:0][4:0] aexp;
+  logic [15:0]           sign;
+  logic [15:0]           live;
+  logic [15:0]           boost;
 
   assign is_int8 = in_fmt == FMT_INT8;
   assign is_fp8 = (in_fmt == FMT_E4M3) || (in_fmt == FMT_E5M2);
   assign is_fp6 = (in_fmt == FMT_E2M3) || (in_fmt == FMT_E3M2);
 
+  // add each block's scale pair
   assign scale_nan_lo = (&in_wscale_lo) | (&in_ascale_lo);
   assign scale_nan_hi = (&in_wscale_hi) | (&in_ascale_hi);
+  assign scale_lo = 9'(in_wscale_lo) + 9'(in_ascale_lo);
+  assign scale_hi = 9'(in_wscale_hi) + 9'(in_ascale_hi);
+
+  // Compare the products of a cycle by their element exponents alone, and
+  // lift the block with the larger scale sum by the difference. The lift
+  // saturates at 127: beyond it every product of the lower block lies more
+  // than 24 places below the maximum and aligns to zero anyway.
+  assign scale_diff = 10'(scale_hi) - 10'(scale_lo);
+  assign high_boost = !scale_diff[9];
+  assign scale_gap = high_boost ? scale_diff : 10'd0 - scale_diff;
+  assign offset = |scale_gap[9:7] ? 7'd127 : scale_gap[6:0];
+
+  // Fold the format's bias into the exponent of each block. The offset
+  // holds both element biases, both scale biases of 127, the 8 fraction
+  // bits of the product field and the 4 places from bit 24 of the sum to
+  // bit 28 of the term.
+  always_comb begin
+    case (in_fmt)
+      FMT_E4M3: format_offset = 10'd286;
+      FMT_E5M2: format_offset = 10'd300;
+      FMT_E2M3: format_offset = 10'd274;
+      FMT_E3M2: format_offset = 10'd276;
+      FMT_E2M1: format_offset = 10'd270;
+      FMT_INT8: format_offset = 10'd278;
+      default: format_offset = 10'd270;
+    endcase
+  end
+
+  assign base_lo = 10'(scale_lo) - format_offset;
+  assign base_hi = 10'(scale_hi) - format_offset;
 
   // convert the INT8 elements of the half to sign and magnitude
   for (genvar i = 0; i < 4; i++) begin : g_int8
@@ -82,29 +119,35 @@ module mxu_lane_organizer
     localparam bit HighWeight = (g % 4) >= 2;
     localparam bit HighAct = (g % 4) % 2 == 1;
 
-    logic [7:0] weight_fp8;
-    logic [7:0] act_fp8;
-    logic [5:0] weight_fp6;
-    logic [5:0] act_fp6;
-    logic       wsign;
-    logic       asign;
-    logic [3:0] wsig;
-    logic [3:0] asig;
-    logic [4:0] wexp_field;
-    logic [4:0] aexp_field;
-    logic       wnan;
-    logic       anan;
-    logic       winf;
-    logic       ainf;
-    logic       wzero;
-    logic       azero;
-    logic       active;
-    logic [4:0] element_index;
-    logic       use_high;
-    logic       product_nan;
-    logic       product_inf;
-    logic [3:0] wslice;
-    logic [3:0] aslice;
+    // Register only the exponent bits that the group's formats use: five for
+    // FP8 in groups 0 to 7, three for FP6 in groups 8 and 9, two for FP4.
+    localparam int ExpBits = g < 8 ? 5 : (g < 10 ? 3 : 2);
+
+    logic [7:0]         weight_fp8;
+    logic [7:0]         act_fp8;
+    logic [5:0]         weight_fp6;
+    logic [5:0]         act_fp6;
+    logic               wsign;
+    logic               asign;
+    logic [3:0]         wsig;
+    logic [3:0]         asig;
+    logic [4:0]         wexp_field;
+    logic [4:0]         aexp_field;
+    logic               wnan;
+    logic               anan;
+    logic               winf;
+    logic               ainf;
+    logic               wzero;
+    logic               azero;
+    logic               active;
+    logic [4:0]         element_index;
+    logic               use_high;
+    logic               product_nan;
+    logic               product_inf;
+    logic [3:0]         wslice;
+    logic [3:0]         aslice;
+    logic [ExpBits-1:0] wexp_q;
+    logic [ExpBits-1:0] aexp_q;
 
     // pick the fields of this group's element
     if (g < 8) begin : g_fp8
@@ -153,6 +196,7 @@ module mxu_lane_organizer
     assign active = is_int8 || (is_fp8 && g < 8) || (is_fp6 && g < 10) || (!is_fp8 && !is_fp6);
     assign element_index = is_int8 ? {2'd0, in_half, 2'(Element)} : 5'(g);
     assign use_high = element_index >= in_split;
+    assign boost[g] = use_high == high_boost;
 
     // classify the product
     always_comb begin
@@ -176,17 +220,22 @@ module mxu_lane_organizer
     assign group_nan[g] = product_nan;
     assign group_pinf[g] = product_inf && !sign[g];
     assign group_ninf[g] = product_inf && sign[g];
-    assign high[g] = use_high;
-    assign wexp[g] = wexp_field;
-    assign aexp[g] = aexp_field;
 
     // form the four primitives, zero for a dead product
     mxu_lane_primitives u_primitives (
-      .live     (live[g]),
-      .weight   (wslice),
-      .act      (aslice),
-      .product  (primitives[g])
+      .live   (live[g]),
+      .weight (wslice),
+      .act    (aslice),
+      .product(primitives[g])
     );
+
+    always_ff @(posedge clk) begin
+      wexp_q <= wexp_field[ExpBits-1:0];
+      aexp_q <= aexp_field[ExpBits-1:0];
+    end
+
+    assign s2_wexp[g] = 5'(wexp_q);
+    assign s2_aexp[g] = 5'(aexp_q);
   end
 
   // register S2
@@ -209,17 +258,14 @@ module mxu_lane_organizer
   end
 
   always_ff @(posedge clk) begin
-    s2_fmt <= in_fmt;
+    s2_int8 <= is_int8;
     s2_primitive <= primitives;
     s2_sign <= sign;
     s2_live <= live;
-    s2_high <= high;
-    s2_wexp <= wexp;
-    s2_aexp <= aexp;
-    s2_wscale_lo <= in_wscale_lo;
-    s2_wscale_hi <= in_wscale_hi;
-    s2_ascale_lo <= in_ascale_lo;
-    s2_ascale_hi <= in_ascale_hi;
+    s2_boost <= boost;
+    s2_offset <= offset;
+    s2_base_boost <= (high_boost ? base_hi : base_lo) - 10'(offset);
+    s2_base_plain <= high_boost ? base_lo : base_hi;
   end
 
 endmodule

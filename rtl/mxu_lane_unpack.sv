@@ -15,80 +15,70 @@ module mxu_lane_unpack
   output logic       zero
 );
 
-  logic [3:0] e4m3_exp;
-  logic [4:0] e5m2_exp;
-  logic [1:0] e2m3_exp;
-  logic [2:0] e3m2_exp;
-  logic [1:0] e2m1_exp;
-  logic       e4m3_normal;
-  logic       e5m2_normal;
-  logic       e2m3_normal;
-  logic       e3m2_normal;
-  logic       e2m1_normal;
+  logic       wide;
+  logic       middle;
+  logic       mantissa3;
+  logic       mantissa2;
+  logic       is_int4;
+  logic       is_int;
+  logic [6:0] field;
+  logic [4:0] exp_field;
+  logic       normal;
   logic [3:0] int4_magnitude;
 
-  // split the fields
-  assign e4m3_exp = fp8_bits[6:3];
-  assign e5m2_exp = fp8_bits[6:2];
-  assign e2m3_exp = fp6_bits[4:3];
-  assign e3m2_exp = fp6_bits[4:2];
-  assign e2m1_exp = fp4_bits[2:1];
+  assign wide = (fmt == FMT_E4M3) || (fmt == FMT_E5M2);
+  assign middle = (fmt == FMT_E2M3) || (fmt == FMT_E3M2);
+  assign mantissa3 = (fmt == FMT_E4M3) || (fmt == FMT_E2M3);
+  assign mantissa2 = (fmt == FMT_E5M2) || (fmt == FMT_E3M2);
+  assign is_int4 = fmt == FMT_INT4;
+  assign is_int = is_int4 || (fmt == FMT_INT8);
 
-  assign e4m3_normal = |e4m3_exp;
-  assign e5m2_normal = |e5m2_exp;
-  assign e2m3_normal = |e2m3_exp;
-  assign e3m2_normal = |e3m2_exp;
-  assign e2m1_normal = |e2m1_exp;
-
-  // convert INT4 to sign and magnitude
-  assign int4_magnitude = fp4_bits[3] ? 4'd0 - fp4_bits : fp4_bits;
-
-  // Subnormals take the exponent field 1, so every exponent below is the
-  // field value with a bias that depends on the format alone.
+  // align the element below its sign bit
   always_comb begin
-    sign = 1'b0;
-    significand = 4'd0;
-    exponent = 5'd0;
-    nan = 1'b0;
-    inf = 1'b0;
-    case (fmt)
-      FMT_E4M3: begin
-        sign = fp8_bits[7];
-        significand = {e4m3_normal, fp8_bits[2:0]};
-        exponent = {1'b0, e4m3_exp[3:1], e4m3_exp[0] | ~e4m3_normal};
-        nan = &fp8_bits[6:0];
-      end
-      FMT_E5M2: begin
-        sign = fp8_bits[7];
-        significand = {1'b0, e5m2_normal, fp8_bits[1:0]};
-        exponent = {e5m2_exp[4:1], e5m2_exp[0] | ~e5m2_normal};
-        nan = (&e5m2_exp) & (|fp8_bits[1:0]);
-        inf = (&e5m2_exp) & ~(|fp8_bits[1:0]);
-      end
-      FMT_E2M3: begin
-        sign = fp6_bits[5];
-        significand = {e2m3_normal, fp6_bits[2:0]};
-        exponent = {3'd0, e2m3_exp[1], e2m3_exp[0] | ~e2m3_normal};
-      end
-      FMT_E3M2: begin
-        sign = fp6_bits[5];
-        significand = {1'b0, e3m2_normal, fp6_bits[1:0]};
-        exponent = {2'd0, e3m2_exp[2:1], e3m2_exp[0] | ~e3m2_normal};
-      end
-      FMT_E2M1: begin
-        sign = fp4_bits[3];
-        significand = {2'd0, e2m1_normal, fp4_bits[0]};
-        exponent = {3'd0, e2m1_exp[1], e2m1_exp[0] | ~e2m1_normal};
-      end
-      FMT_INT4: begin
-        sign = fp4_bits[3];
-        significand = int4_magnitude;
-      end
-      default: begin
-      end
-    endcase
+    if (wide) begin
+      sign = fp8_bits[7];
+      field = fp8_bits[6:0];
+    end else if (middle) begin
+      sign = fp6_bits[5];
+      field = {2'd0, fp6_bits[4:0]};
+    end else begin
+      sign = fp4_bits[3];
+      field = {4'd0, fp4_bits[2:0]};
+    end
   end
 
+  // split exponent and mantissa by the mantissa width
+  always_comb begin
+    if (mantissa3) begin
+      exp_field = {1'b0, field[6:3]};
+    end else if (mantissa2) begin
+      exp_field = field[6:2];
+    end else begin
+      exp_field = {2'd0, field[3:1]};
+    end
+  end
+
+  assign normal = |exp_field;
+  assign int4_magnitude = fp4_bits[3] ? 4'd0 - fp4_bits : fp4_bits;
+
+  always_comb begin
+    if (is_int4) begin
+      significand = int4_magnitude;
+    end else if (mantissa3) begin
+      significand = {normal, field[2:0]};
+    end else if (mantissa2) begin
+      significand = {1'b0, normal, field[1:0]};
+    end else begin
+      significand = {2'd0, normal, field[0]};
+    end
+  end
+
+  // Subnormals take the exponent field 1, so every exponent is the field
+  // value with a bias that depends on the format alone.
+  assign exponent = is_int ? 5'd0 : {exp_field[4:1], exp_field[0] | ~normal};
+
+  assign nan = ((fmt == FMT_E4M3) && (&fp8_bits[6:0])) || ((fmt == FMT_E5M2) && (&fp8_bits[6:2]) && (|fp8_bits[1:0]));
+  assign inf = (fmt == FMT_E5M2) && (&fp8_bits[6:2]) && !(|fp8_bits[1:0]);
   assign zero = ~(|significand);
 
 endmodule
