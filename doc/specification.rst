@@ -187,7 +187,7 @@ shift of 24 or more gives zero). The signs are then applied and the up to 16
 terms added exactly into a 30-bit two's complement lane sum S whose least
 significant bit has exponent Emax - 8.
 
-Normalize. The magnitude |S| (at most 2^28) is shifted left until its leading
+Normalize. The magnitude abs(S) (at most 2^28) is shifted left until its leading
 one stands in bit 28, and the exponent is lowered by the same count. The term
 T is the signed value of that 29-bit magnitude, and Et its least significant
 bit's exponent. A zero sum gives T = 0 and Et = -2048, the lowest exponent, so a
@@ -235,7 +235,7 @@ BF16 conversion. The drain converts each raw result to BF16:
 * NaN flag, or both infinity flags: 0x7FC0;
 * +Inf flag alone: 0x7F80; -Inf flag alone: 0xFF80;
 * A = 0: 0x0000;
-* otherwise the sign of A and |A| x 2^Ea rounded to nearest, ties to even, to
+* otherwise the sign of A and abs(A) x 2^Ea rounded to nearest, ties to even, to
   8 significant bits (fewer in the subnormal range, down to 2^-133). A value
   that rounds to 2^128 or more becomes the signed infinity, and one that rounds
   to zero becomes a zero of the same sign.
