@@ -70,8 +70,9 @@ module mxu_lane_normalize (
   // A zero sum adds nothing, so it leaves the accumulator exponent alone.
   assign smaller = zero || ahead[12];
 
+  // An idle cycle shifts by zero, so that no unknown data reaches the loop.
   always_comb begin
-    if (s5_first || zero) begin
+    if (!s5_valid || s5_first || zero) begin
       shift = 6'd0;
     end else if (ahead[12]) begin
       shift = |behind[12:6] ? 6'd63 : behind[5:0];

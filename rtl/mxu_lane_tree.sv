@@ -42,18 +42,12 @@ module mxu_lane_tree (
 
   // join each group's primitives into a 4x4 product
   for (genvar g = 0; g < 16; g++) begin : g_group
-    logic [4:0] middle;
-
-    assign middle = 5'(s2_primitive[g][1]) + 5'(s2_primitive[g][2]);
-    assign group_product[g] = {s2_primitive[g][3], s2_primitive[g][0]} + {1'b0, middle, 2'd0};
+    assign group_product[g] = {s2_primitive[g][3], s2_primitive[g][0]} + {2'd0, s2_primitive[g][1], 2'd0} + {2'd0, s2_primitive[g][2], 2'd0};
   end
 
   // join four groups into an 8x8 product, at most 2^14
   for (genvar i = 0; i < 4; i++) begin : g_int8
-    logic [8:0] middle;
-
-    assign middle = 9'(group_product[4 * i + 1]) + 9'(group_product[4 * i + 2]);
-    assign int8_product[i] = 15'({group_product[4 * i + 3], group_product[4 * i]}) + {2'd0, middle, 4'd0};
+    assign int8_product[i] = 15'({group_product[4 * i + 3], group_product[4 * i]}) + {3'd0, group_product[4 * i + 1], 4'd0} + {3'd0, group_product[4 * i + 2], 4'd0};
   end
 
   // Add the element exponents and the group's scale lift. The key carries

@@ -33,6 +33,8 @@ class Row:
         self.acts = acts
         self.ascales = ascales
         self.label = label
+        if not all(0 <= scale <= 0xFF for scale in wscales + ascales):
+            raise ValueError("%s: scale outside one byte" % label)
         self.expected = mx.lane_row(fmt, weights, wscales, acts, ascales)
 
 
@@ -140,6 +142,14 @@ def directed_rows(rng):
     for fmt in mx.FORMATS:
         rows.append(scaled_row(fmt, [0, 8, 4], "exponents 0 8 4 %s" % mx.FORMAT_NAMES[fmt]))
         rows.append(scaled_row(fmt, [40, 0, 20, -30], "scaled exponents %s" % mx.FORMAT_NAMES[fmt]))
+
+    # FP6 words across two scale blocks, the blocks far apart
+    for fmt in (mx.E2M3, mx.E3M2):
+        for lift in (9, -9, 60, -60, 100, -100, 127, -127):
+            row = random_row(rng, fmt, 7, "straddle", special_rate=0.0, zero_rate=0.0)
+            scales = [127 + lift if entry % 2 else 127 for entry in range(len(row.wscales))]
+            rows.append(Row(fmt, row.weights, scales, row.acts, list(scales),
+                            "straddle %s lift %d" % (mx.FORMAT_NAMES[fmt], lift)))
 
     # a row that starts far below the previous row's exponent
     rows.append(scaled_row(mx.E4M3, [100], "high row"))

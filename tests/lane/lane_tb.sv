@@ -55,8 +55,13 @@ module lane_tb;
   initial clk = 1'b0;
   always #0.5555 clk = ~clk;
 
-  // drive one stimulus line
+  // Drive one stimulus line. An idle line carries unknown data, so that
+  // the four-state simulator shows any data that leaks into the result.
   task automatic apply(input logic [175:0] line);
+    if (!line[171]) begin
+      line[167] = 1'bx;
+      line[164:0] = 'x;
+    end
     in_valid = line[171];
     in_fmt = line[170:168];
     in_half = line[167];
