@@ -118,6 +118,14 @@ module mbist_tb;
       .mbist_fail  (mbist_fail[index])
     );
 
+    // every compare must have finished when done rises
+    always @(posedge done) begin
+      if (u_sram.compare_pending || u_sram.compare_valid || pipe_read != '0) begin
+        $display("ERROR SRAM %0d still comparing when done rose", index);
+        errors++;
+      end
+    end
+
     initial begin
       int fault;
       int stuck;

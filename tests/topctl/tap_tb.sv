@@ -204,18 +204,24 @@ module tap_tb;
       errors++;
     end
 
-    // a second run: the old done must not show right after the new start
+    // A second run, read back on the fastest path from Update-DR through
+    // Select-DR to Capture-DR: the old done must not show.
     mbist_dr(1'b0, status);
     repeat (4) move(1'b0);
     next_fail = 24'h00_0100;
-    load_ir(4'b0011);
-    mbist_dr(1'b1, status);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int bit_index = 0; bit_index < 26; bit_index++) begin
+      step(bit_index == 25, bit_index == 0, captured[bit_index]);
+    end
+    move(1'b1);
     move(1'b1);
     move(1'b0);
     move(1'b0);
     captured = '0;
     for (int bit_index = 0; bit_index < 26; bit_index++) begin
-      step(bit_index == 25, 1'b1, captured[bit_index]);
+      step(bit_index == 25, bit_index == 0, captured[bit_index]);
     end
     move(1'b1);
     move(1'b0);
