@@ -4,6 +4,8 @@ module mxu_drain
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_reset,
+  input  logic             scan_hold,
   input  logic             scan_mode,
 
   input  logic [3:0]       tile_valid,
@@ -45,9 +47,9 @@ module mxu_drain
   localparam logic [2:0] BUFFER_SENDING = 3'd4;
 
   logic [3:0]        land_valid;
-  logic [3:0][63:0]  land_data;
+  logic [3:0][54:0]  land_data;
   logic [3:0]        cross_valid;
-  logic [3:0][63:0]  cross_data;
+  logic [3:0][54:0]  cross_data;
   logic [CONVERT_STAGES-1:0] convert_valid;
   logic [3:0][15:0]  converted;
 
@@ -109,22 +111,16 @@ module mxu_drain
     end
   end
 
+  // carry only the raw fields, bits 63:55 are always zero
   for (genvar t = 0; t < 4; t++) begin : g_tile
     always_ff @(posedge clk) begin
-      if (tile_valid[t]) begin
-        land_data[t] <= tile_data[t];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (land_valid[t]) begin
-        cross_data[t] <= land_data[t];
-      end
+      land_data[t] <= tile_data[t][54:0];
+      cross_data[t] <= land_data[t];
     end
 
     mxu_bf16 u_bf16 (
       .clk (clk),
-      .raw (cross_data[t]),
+      .raw ({9'd0, cross_data[t]}),
       .bf16(converted[t])
     );
   end
@@ -270,7 +266,7 @@ module mxu_drain
   assign beat = {tag_single[1], tag_last[1], tag_single[1] ? {64'd0, read_word} : {read_word, low_word}};
 
   // move beats through a two-entry hold to the output register
-  assign out_load = !res_valid && (hold_count != 2'd0 || beat_valid);
+  assign out_load = !res_valid && !port_reset && !scan_hold && (hold_count != 2'd0 || beat_valid);
   assign out_next = hold_count != 2'd0 ? hold[0] : beat;
   assign pop = out_load && hold_count != 2'd0;
   assign push = beat_valid && !(out_load && hold_count == 2'd0);
@@ -296,8 +292,10 @@ module mxu_drain
   end
 
   // present each beat from flops, and reload only after it has gone
+  // Withdraw the beat on the synchronized pin reset, ahead of the core reset
+  // that the bridge can hold back.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || port_reset) begin
       res_valid <= 1'b0;
       res_last <= 1'b0;
       res_single <= 1'b0;

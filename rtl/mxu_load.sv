@@ -2,6 +2,7 @@
 module mxu_load (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_hold,
 
   input  logic              ld_valid,
   output logic              ld_ready,
@@ -149,8 +150,10 @@ module mxu_load (
 
   assign ready_next = armed && !ending && target_free && !mbist_busy;
 
+  // Drop ld_ready on the synchronized pin reset or in scan mode, because the
+  // core reset can be held back while an APB access finishes.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || port_hold) begin
       ld_ready <= 1'b0;
     end else begin
       ld_ready <= ready_next;
@@ -191,18 +194,14 @@ module mxu_load (
     end
   end
 
-  // send weight beats to the tile pair
+  // send weight beats to the tile pair, with one register for the north and one for the south pair
   assign tile_beat = in_valid && !target[1];
 
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    always_ff @(posedge clk) begin
-      if (tile_beat && tile[1] == 1'(p)) begin
-        pair_target[p] <= target[0];
-        pair_lane[p] <= lane;
-        pair_addr[p] <= in_addr;
-        pair_data[p] <= in_data;
-      end
-    end
+  always_ff @(posedge clk) begin
+    pair_target <= {2{target[0]}};
+    pair_lane <= {2{lane}};
+    pair_addr <= {2{in_addr}};
+    pair_data <= {2{in_data}};
   end
 
   for (genvar t = 0; t < 4; t++) begin : g_tile

@@ -232,11 +232,9 @@ module mxu_seq
 
   always_ff @(posedge clk) begin
     link_first <= first_delay[2];
-    if (word_valid) begin
-      link_data <= word_data;
-      link_lo <= word_scale_lo;
-      link_hi <= word_scale_hi;
-    end
+    link_data <= word_data;
+    link_lo <= word_scale_lo;
+    link_hi <= word_scale_hi;
   end
 
   // register again beside each tile, so the south tiles are reached in the same cycle
@@ -256,11 +254,9 @@ module mxu_seq
       job_fmt[t] <= fmt;
       job_k[t] <= words;
       job_entries[t] <= entries;
-      if (link_valid) begin
-        act_data[t] <= link_data;
-        act_scale_lo[t] <= link_lo;
-        act_scale_hi[t] <= link_hi;
-      end
+      act_data[t] <= link_data;
+      act_scale_lo[t] <= link_lo;
+      act_scale_hi[t] <= link_hi;
     end
   end
 

@@ -77,6 +77,7 @@ module load_tb;
   mxu_load u_load (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_hold     (1'b0),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),
     .ld_data       (ld_data),

@@ -168,6 +168,8 @@ module seq_tb;
   mxu_drain u_drain (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_reset  (1'b0),
+    .scan_hold   (1'b0),
     .scan_mode   (1'b0),
     .tile_valid  (out_valid),
     .tile_data   (out_data),
