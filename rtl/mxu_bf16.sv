@@ -20,6 +20,8 @@ module mxu_bf16 (
   logic        magnitude_special;
   logic        magnitude_nan;
 
+  logic [4:0]  group_any;
+  logic [2:0]  group_lead [5];
   logic [5:0]  lead;
   logic [39:0] shifted;
   logic [12:0] leading_exponent;
@@ -70,12 +72,25 @@ module mxu_bf16 (
     magnitude_nan <= nan;
   end
 
-  // find the leading one
+  // find the leading one, eight bits at a time
+  for (genvar g = 0; g < 5; g++) begin : g_group
+    assign group_any[g] = magnitude[8 * g +: 8] != 8'd0;
+
+    always_comb begin
+      group_lead[g] = 3'd0;
+      for (int i = 1; i < 8; i++) begin
+        if (magnitude[8 * g + i]) begin
+          group_lead[g] = 3'(i);
+        end
+      end
+    end
+  end
+
   always_comb begin
     lead = 6'd0;
-    for (int i = 1; i < 40; i++) begin
-      if (magnitude[i]) begin
-        lead = 6'(i);
+    for (int g = 0; g < 5; g++) begin
+      if (group_any[g]) begin
+        lead = {3'(g), group_lead[g]};
       end
     end
   end
