@@ -91,6 +91,10 @@ module mxu_regs
 
   logic [8:0]  entries_next;
   logic [8:0]  row_entries;
+  logic [13:0] words_low;
+  logic [12:0] words_high;
+  logic [13:0] entries_low;
+  logic [12:0] entries_high;
   logic [17:0] weight_words;
   logic [17:0] weight_entries;
   logic        config_ok;
@@ -266,13 +270,22 @@ module mxu_regs
     endcase
   end
 
-  // Derive the row entries and the START bounds in three registered steps.
-  // They settle long before the next command, because the handshake keeps
-  // commands dozens of cycles apart.
+  // Derive the row entries and the START bounds in three registered steps,
+  // with each product taken in two halves to fit the cycle. They settle long
+  // before the next command, because the handshake keeps commands dozens of
+  // cycles apart.
   always_ff @(posedge clk) begin
     row_entries <= entries_next;
-    weight_words <= cfg_r * cfg_k;
-    weight_entries <= cfg_r * row_entries;
+    words_low <= cfg_r * cfg_k[4:0];
+    words_high <= cfg_r * cfg_k[8:5];
+    entries_low <= cfg_r * row_entries[4:0];
+    entries_high <= cfg_r * row_entries[8:5];
+  end
+
+  assign weight_words = {words_high, 5'd0} + 18'(words_low);
+  assign weight_entries = {entries_high, 5'd0} + 18'(entries_low);
+
+  always_ff @(posedge clk) begin
     config_ok <= (cfg_k != 9'd0) && (cfg_r != 9'd0) && (cfg_v != 16'd0) && (weight_words <= 18'd256) && (weight_entries <= 18'd64);
   end
 
