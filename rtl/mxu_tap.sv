@@ -85,7 +85,7 @@ module mxu_tap (
     end
   end
 
-  // instruction register
+  // capture, shift and update the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'd0;
@@ -130,7 +130,7 @@ module mxu_tap (
   // under the synchronized done.
   assign mbist_capture = {result_valid ? mbist_fail : 24'd0, running_sync, result_valid};
 
-  // data registers share one shift register, cut to the selected length
+  // shift every data register through one register, cut to its length
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= 32'd0;

@@ -258,6 +258,11 @@ module mbist_tb;
     rst_n = 1'b1;
     move(1'b0);
     shift_ir(4'b0011, status[3:0]);
+    if ($isunknown({start_ack, busy, running, done, mbist_run, mbist_clear, mbist_read, mbist_write, mbist_fail,
+                    scan_mode, start_req, jtag_tdo})) begin
+      $display("ERROR a control output is unknown after reset");
+      errors++;
+    end
 
     // the run waits for the cluster to go idle
     $display("mbist: start while busy elsewhere, then a full run");

@@ -293,6 +293,13 @@ module regs_tb;
       errors++;
     end
     check_count("commands after power-up", performed, 1);
+    wait_clk(4);
+    if ($isunknown({reset_pending, core_rst_n, apb_rst_n, tile_rst_n, bridge_busy, apb_pready, apb_pslverr, apb_prdata,
+                    cfg_fmt, cfg_k, cfg_r, cfg_v, cfg_entries, job_start, desc_write,
+                    desc_target, desc_tile, desc_lane, desc_addr, desc_beats})) begin
+      $display("ERROR an output is unknown after power-up");
+      errors++;
+    end
   endtask
 
   task automatic test_reset_values();

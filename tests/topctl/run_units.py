@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run the top-level control unit testbenches.
-
-The simulator defaults to Verilator. Set TOPCTL_SIM to a command template
-with {files}, {top} and {args} to run them in another simulator.
-"""
+"""Top-level control unit testbenches"""
 
 import argparse
 import os
@@ -61,6 +57,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="runs to do (default: all)")
     options = parser.parse_args()
+    # Runs go to Verilator unless TOPCTL_SIM holds another simulator's
+    # command, with {files}, {top} and {args} in place of the file list, the
+    # testbench and its plusargs.
     template = os.environ.get("TOPCTL_SIM")
     BUILD.mkdir(parents=True, exist_ok=True)
 
