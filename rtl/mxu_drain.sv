@@ -291,9 +291,9 @@ module mxu_drain
     end
   end
 
-  // present each beat from flops, and reload only after it has gone
-  // Withdraw the beat on the synchronized pin reset, ahead of the core reset
-  // that the bridge can hold back.
+  // Present each beat from flops and reload only after it has gone. Withdraw
+  // it on the synchronized pin reset, ahead of the core reset that the bridge
+  // can hold back.
   always_ff @(posedge clk) begin
     if (!rst_n || port_reset) begin
       res_valid <= 1'b0;
