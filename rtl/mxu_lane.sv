@@ -20,7 +20,6 @@ module mxu_lane (
   output logic [63:0] out_result
 );
 
-
   logic                  s2_valid;
   logic                  s2_first;
   logic                  s2_last;
@@ -86,7 +85,7 @@ module mxu_lane (
   logic                  s6_pinf;
   logic                  s6_ninf;
 
-  // S2: organizer and primitives
+  // unpack the words and form the primitives (S2)
   mxu_lane_organizer u_organizer (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -120,7 +119,7 @@ module mxu_lane (
     .s2_ninf      (s2_ninf)
   );
 
-  // S3: concatenate-shift tree, exponent add, first maximum levels
+  // join the primitives and add the exponents (S3)
   mxu_lane_tree u_tree (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -154,7 +153,7 @@ module mxu_lane (
     .s3_ninf      (s3_ninf)
   );
 
-  // S4: last maximum levels and alignment
+  // align the products (S4)
   mxu_lane_align u_align (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -181,7 +180,7 @@ module mxu_lane (
     .s4_ninf      (s4_ninf)
   );
 
-  // S5: lane adder
+  // add the terms (S5)
   mxu_lane_adder u_adder (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -204,7 +203,7 @@ module mxu_lane (
     .s5_ninf (s5_ninf)
   );
 
-  // S6: normalize and exponent difference
+  // normalize the sum (S6)
   mxu_lane_normalize u_normalize (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -232,7 +231,7 @@ module mxu_lane (
     .s6_ninf      (s6_ninf)
   );
 
-  // S7 and S8: accumulate and raw result
+  // accumulate and hold the raw result (S7, S8)
   mxu_lane_accumulate u_accumulate (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -58,7 +58,7 @@ module mxu_lane_normalize (
   // bits are always zero and are not registered.
   assign term = {s5_sum, 4'd0} << leading;
 
-  // A zero sum gets the lowest exponent.
+  // give a zero sum the lowest exponent
   assign exponent = zero ? 12'h800 : s5_base - 12'(leading);
 
   // Compare against the exponent that the accumulator holds after the add

@@ -43,13 +43,20 @@ module mxu_lane_organizer
   logic                  scale_nan_hi;
   logic [8:0]            scale_lo;
   logic [8:0]            scale_hi;
-  logic [9:0]            scale_diff;
+  logic [9:0]            scale_up;
+  logic [9:0]            scale_down;
   logic                  high_boost;
   logic [9:0]            scale_gap;
   logic [6:0]            offset;
   logic [9:0]            format_offset;
   logic [9:0]            base_lo;
   logic [9:0]            base_hi;
+  logic [9:0]            far_lo;
+  logic [9:0]            far_hi;
+  logic                  saturated;
+  logic [9:0]            base_plain;
+  logic [9:0]            base_far;
+  logic [9:0]            base_boost;
   logic [3:0]            int8_wsign;
   logic [3:0]            int8_asign;
   logic [3:0][7:0]       int8_wmag;
@@ -76,10 +83,12 @@ module mxu_lane_organizer
   // lift the block with the larger scale sum by the difference. The lift
   // saturates at 127: beyond it every product of the lower block lies more
   // than 24 places below the maximum and aligns to zero anyway.
-  assign scale_diff = 10'(scale_hi) - 10'(scale_lo);
-  assign high_boost = !scale_diff[9];
-  assign scale_gap = high_boost ? scale_diff : 10'd0 - scale_diff;
-  assign offset = |scale_gap[9:7] ? 7'd127 : scale_gap[6:0];
+  assign scale_up = 10'(scale_hi) - 10'(scale_lo);
+  assign scale_down = 10'(scale_lo) - 10'(scale_hi);
+  assign high_boost = !scale_up[9];
+  assign scale_gap = high_boost ? scale_up : scale_down;
+  assign saturated = |scale_gap[9:7];
+  assign offset = saturated ? 7'd127 : scale_gap[6:0];
 
   // Fold the format's bias into the exponent of each block. The offset
   // holds both element biases, both scale biases of 127, the 8 fraction
@@ -99,6 +108,15 @@ module mxu_lane_organizer
 
   assign base_lo = 10'(scale_lo) - format_offset;
   assign base_hi = 10'(scale_hi) - format_offset;
+  assign far_lo = 10'(scale_lo) - format_offset - 10'd127;
+  assign far_hi = 10'(scale_hi) - format_offset - 10'd127;
+
+  // Below saturation the lift is the whole scale difference, so the lifted
+  // block takes the plain block's base. A saturated lift leaves the lifted
+  // block its own base less 127.
+  assign base_plain = high_boost ? base_lo : base_hi;
+  assign base_far = high_boost ? far_hi : far_lo;
+  assign base_boost = saturated ? base_far : base_plain;
 
   // convert the INT8 elements of the half to sign and magnitude
   for (genvar i = 0; i < 4; i++) begin : g_int8
@@ -264,8 +282,8 @@ module mxu_lane_organizer
     s2_live <= live;
     s2_boost <= boost;
     s2_offset <= offset;
-    s2_base_boost <= (high_boost ? base_hi : base_lo) - 10'(offset);
-    s2_base_plain <= high_boost ? base_lo : base_hi;
+    s2_base_boost <= base_boost;
+    s2_base_plain <= base_plain;
   end
 
 endmodule
