@@ -566,7 +566,7 @@ module regs_tb;
     end
   endtask
 
-  // the second-review case: acknowledge high, then rst_n asserts
+  // core reset with the acknowledge already high
   task automatic test_core_reset_acknowledged();
     logic [31:0] rdata;
     logic error;
