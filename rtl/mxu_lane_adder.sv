@@ -27,9 +27,10 @@ module mxu_lane_adder (
   // hold every sum exactly.
   localparam int W = 26;
 
-  // A term t of m bits with sign s is added as (~s)*2^m + (t ^ s) + s - 2^m.
-  // The constant collects -2^m of the twelve 16-bit and four 23-bit terms,
-  // and each +s enters as a free carry-in of the tree.
+  // A term t of m bits with sign s arrives as t ^ s and is added as
+  // (~s)*2^m + (t ^ s) + s - 2^m. The constant collects -2^m of the twelve
+  // 16-bit and four 23-bit terms, and each +s enters as a free carry-in of
+  // the tree.
   localparam logic [W-1:0] Correction = 26'h1F4_0000;
 
   logic [16:0][W-1:0] operand;
@@ -40,12 +41,12 @@ module mxu_lane_adder (
   logic [2:0][W-1:0]  level5;
   logic [1:0][W-1:0]  level6;
 
-  // invert negative terms
+  // extend the inverted terms
   for (genvar g = 0; g < 16; g++) begin : g_term
     if (g % 4 == 0) begin : g_wide
-      assign operand[g] = {2'd0, !s4_sign[g], s4_term[g] ^ {23{s4_sign[g]}}};
+      assign operand[g] = {2'd0, !s4_sign[g], s4_term[g]};
     end else begin : g_narrow
-      assign operand[g] = {9'd0, !s4_sign[g], s4_term[g][15:0] ^ {16{s4_sign[g]}}};
+      assign operand[g] = {9'd0, !s4_sign[g], s4_term[g][15:0]};
     end
   end
 

@@ -42,7 +42,8 @@ module mxu_lane_align (
   // Shift each product right by its distance from the maximum. Group 4i
   // holds up to 15 bits (INT8), the others 8 bits, so their fields are 23
   // and 16 bits wide and every bit below them is truncated. A dead product
-  // is zero, so its distance does not matter.
+  // is zero, so its distance does not matter. Negative terms leave inverted,
+  // and the adder adds their ones.
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic [7:0] distance;
 
@@ -55,7 +56,7 @@ module mxu_lane_align (
       assign field = {s3_product[g], 8'd0} >> distance[4:0];
 
       always_ff @(posedge clk) begin
-        term_q <= (|distance[7:5]) ? 23'd0 : field;
+        term_q <= ((|distance[7:5]) ? 23'd0 : field) ^ {23{s3_sign[g]}};
       end
 
       assign s4_term[g] = term_q;
@@ -66,7 +67,7 @@ module mxu_lane_align (
       assign field = {s3_product[g][7:0], 8'd0} >> distance[3:0];
 
       always_ff @(posedge clk) begin
-        term_q <= (|distance[7:4]) ? 16'd0 : field;
+        term_q <= ((|distance[7:4]) ? 16'd0 : field) ^ {16{s3_sign[g]}};
       end
 
       assign s4_term[g] = 23'(term_q);
