@@ -19,6 +19,7 @@ VIEWS = $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_SS.lib $(TILE)/views/m
 
 .PHONY: tile cluster synth floorplan place views equivalence check-floorplan early ci-flow clean-flow
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 tile: $(TILE)/5_place.odb
 cluster: $(CLUSTER)/5_place.odb

@@ -32,10 +32,43 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Constraints must time every endpoint
+# Constraints must time every endpoint. Two kinds are left out on purpose: the reset synchronizers'
+# first stages, whose asynchronous inputs a maximum delay bounds (check_setup does not count that), and
+# the tiles' scan inputs, which only the shift mode times.
 estimate_parasitics -placement
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    error "placement: the constraints leave endpoints or registers untimed"
+set asynchronous_inputs {rst_n presetn trst_n}
+set shift_only_ends {u_tile*/scan_in*}
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    > $reports/5_place_check_setup.txt
+set file [open $reports/5_place_check_setup.txt]
+set lines [split [read $file] "\n"]
+close $file
+set untimed {}
+set reading 0
+foreach line $lines {
+    if {[regexp {^Warning: There (are|is) [0-9]+ unconstrained endpoint} $line]} {
+        set reading 1
+    } elseif {[regexp {^Warning} $line]} {
+        set reading 0
+        lappend untimed $line
+    } elseif {$reading && [regexp {^  (\S+)$} $line -> name]} {
+        if {$level eq "mxu_cluster" && [string match $shift_only_ends $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set others [expr {[llength $pin] ? {} : [list $name]}]
+        foreach start [get_fanin -to $pin -startpoints_only] {
+            if {[get_full_name $start] ni $asynchronous_inputs} {
+                lappend others [get_full_name $start]
+            }
+        }
+        if {[llength $others]} {
+            lappend untimed $name
+        }
+    }
+}
+if {[llength $untimed]} {
+    error "placement: the constraints leave these untimed: [lrange $untimed 0 9]"
 }
 
 # Timing and area

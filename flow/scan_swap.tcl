@@ -12,10 +12,14 @@ if {$scan_enable eq "NULL"} {
 
 # Replace each DFFHQN by the SDFH of the same drive and threshold. SDFH has the same QN polarity in
 # functional mode, so the logic around it stays; in shift mode it stores the inverse of SI.
+# The TAP runs on tck and stays off the chains
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
+        continue
+    }
+    if {[string match {u_tap.*} [$inst getName]]} {
         continue
     }
     set name [$inst getName]

@@ -1,0 +1,27 @@
+# MXU cluster, memory BIST mode
+
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 40000 [get_ports tck]
+
+# Memory BIST runs with scan off and test setup off, at the core period
+# The test setup flop drives scan_mode from its inverted output, so QN at 1 holds scan_mode at 0.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_pins {u_tap.scan_mode*/QN}]
+
+# APB bridge
+# pclk and clk meet only in the bridge's four-phase level handshake, through two-flop synchronizers,
+# so these paths are bounded to one core period and have no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+source constraints/mxu_cluster.sdc
+
+# Scan ports
+# The tester drives and samples the chains only while shifting at 10 ns, and the tiles read their scan
+# inputs only then, so at the core period these paths are not timed.
+set_false_path -from [get_ports scan_in]
+set_false_path -to [get_ports scan_out]
+set_false_path -to [get_pins {u_tile*/scan_in[*]}]

@@ -1,0 +1,19 @@
+# MXU cluster, scan shift mode
+
+# The tester drives clk and pclk at 10 ns in phase, so the two are timed as one clock
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 40000 [get_ports tck]
+
+# Scan shift: every scan flop takes its chain input, and test setup holds the SRAMs and handshakes off
+# The test setup flop drives scan_mode from its inverted output, so QN at 0 holds scan_mode at 1.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
+
+source constraints/mxu_cluster.sdc
+
+# Scan ports, 4 ns of the 10 ns shift period
+set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$core -max 4000 [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
