@@ -65,6 +65,26 @@ $(TILE)/views/mxu_tile_%.lib: $(TILE)/5_place.odb flow/views.tcl constraints/mxu
 
 $(TILE)/views/mxu_tile.lef: $(TILE)/views/mxu_tile_SS.lib
 
+build/flow/%/5_place.def build/flow/%/5_place.v: build/flow/%/5_place.odb
+	@test -f $@
+
+# Equivalence of the placed tile, scan chains stitched, with its RTL
+equivalence: $(TILE)/5_place.v
+	$(call equivalence,mxu_tile,$(TILE)/5_place.v,$(TILE)/stages,$(TILE)/equivalence,$(TILE_RTL))
+
+# Floorplan and scan targets of both placed levels
+check-floorplan: $(TILE)/5_place.def $(CLUSTER)/5_place.def
+	$(PYTHON) scripts/check_floorplan.py mxu_tile $(TILE)/5_place.def
+	$(PYTHON) scripts/check_floorplan.py mxu_cluster $(CLUSTER)/5_place.def --tile-def $(TILE)/5_place.def
+
+# Constraints and taps of both levels by the sign-off command, before routing
+early: $(TILE)/5_place.def $(CLUSTER)/5_place.def
+	signoff run signoff/mxu_tile.toml -j $(THREADS) --early $(TILE)/5_place.def
+	signoff run signoff/mxu_cluster.toml -j $(THREADS) --early $(CLUSTER)/5_place.def
+
+# The layout part of CI: both levels placed, the tile proved against its RTL, both levels checked
+ci-flow: equivalence check-floorplan early
+
 floorplan: $(TILE)/2_floorplan.odb
 synth: $(TILE)/1_synth.v $(CLUSTER)/1_synth.v
 place: $(TILE)/5_place.odb $(CLUSTER)/5_place.odb

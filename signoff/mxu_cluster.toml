@@ -1,0 +1,119 @@
+# MXU cluster top level, with the four tiles as hardened blocks
+
+include = "signoff/mxu_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/mxu_cluster/1_synth.v"
+def = "build/flow/mxu_cluster/6_final.def"
+gds = "build/flow/mxu_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_cluster_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mxu_cluster_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mxu_cluster_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mxu_tile"
+lef = "build/flow/mxu_tile/views/mxu_tile.lef"
+gds = "build/flow/mxu_tile/6_final.gds"
+lib = { slow = "build/flow/mxu_tile/views/mxu_tile_SS.lib", typical = "build/flow/mxu_tile/views/mxu_tile_TT.lib", fast = "build/flow/mxu_tile/views/mxu_tile_FF.lib" }
+
+# Scan flops, chains and lockup latches are added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the router's database gets scan flops after the floorplan, and chains with lockup latches after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
+# APB bridge: four-phase level handshake, each level through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.request*", "u_regs.u_bridge.acknowledge*"]
+modes = ["func", "capture", "mbist"]
+reason = "request and acknowledge levels of the APB bridge"
+
+# The held access and the reply stay still while the handshake level that enables their capture passes its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.held_*", "u_regs.u_bridge.reply_*"]
+modes = ["func", "capture", "mbist"]
+reason = "APB access and reply words, captured under the synchronized request and acknowledge"
+
+# TAP and MBIST controller: start level and its acknowledge, done and running through synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start_req*", "u_mbist.start_ack*", "u_mbist.done*", "u_mbist.running*"]
+modes = ["func", "capture", "mbist"]
+reason = "MBIST start handshake and status levels between tck and clk"
+
+# Fail flags are sticky and hold still once done is set; the TAP reports them with done, so a reader
+# takes them only after done has passed its synchronizer
+[[crossing]]
+scheme = "static"
+from = ["u_*.mbist_fail*", "tile_fail_landed*"]
+modes = ["func", "capture", "mbist"]
+reason = "sticky MBIST fail flags, read through the TAP after the synchronized done"
+
+# Core and APB resets enter through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "capture", "mbist"]
+reason = "asynchronous resets at the cluster pins"
+
+# The TAP reset clears the TAP directly, as IEEE 1149.1 allows; tck does not run while it rises
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "asynchronous TAP reset, released with tck stopped"
+
+# While shifting, clk and pclk run in phase at 10 ns and the chains pass through the synchronizer flops
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "u_regs.u_bridge.*", "u_tap.mbist_start_req*", "u_mbist.*", "u_*.mbist_fail*", "tile_fail_landed*"]
+modes = ["shift"]
+reason = "scan shift, in which the chains pass through the synchronizers and only the tester's data moves"
+
+# Bumps on M9 at 50 um pitch, VDD and VSS 25 um apart in x and y
+[power]
+sources.VDD = [
+    ["M9", 36.7, 37.5], ["M9", 36.7, 87.5], ["M9", 36.7, 137.5], ["M9", 36.7, 187.5], ["M9", 36.7, 237.5], ["M9", 36.7, 287.5],
+    ["M9", 36.7, 337.5], ["M9", 86.7, 37.5], ["M9", 86.7, 87.5], ["M9", 86.7, 137.5], ["M9", 86.7, 187.5], ["M9", 86.7, 237.5],
+    ["M9", 86.7, 287.5], ["M9", 86.7, 337.5], ["M9", 136.7, 37.5], ["M9", 136.7, 87.5], ["M9", 136.7, 137.5], ["M9", 136.7, 187.5],
+    ["M9", 136.7, 237.5], ["M9", 136.7, 287.5], ["M9", 136.7, 337.5], ["M9", 186.7, 37.5], ["M9", 186.7, 87.5], ["M9", 186.7, 137.5],
+    ["M9", 186.7, 187.5], ["M9", 186.7, 237.5], ["M9", 186.7, 287.5], ["M9", 186.7, 337.5], ["M9", 236.7, 37.5], ["M9", 236.7, 87.5],
+    ["M9", 236.7, 137.5], ["M9", 236.7, 187.5], ["M9", 236.7, 237.5], ["M9", 236.7, 287.5], ["M9", 236.7, 337.5], ["M9", 286.7, 37.5],
+    ["M9", 286.7, 87.5], ["M9", 286.7, 137.5], ["M9", 286.7, 187.5], ["M9", 286.7, 237.5], ["M9", 286.7, 287.5], ["M9", 286.7, 337.5],
+]
+sources.VSS = [
+    ["M9", 11.7, 12.5], ["M9", 11.7, 62.5], ["M9", 11.7, 112.5], ["M9", 11.7, 162.5], ["M9", 11.7, 212.5], ["M9", 11.7, 262.5],
+    ["M9", 11.7, 312.5], ["M9", 11.7, 362.5], ["M9", 61.7, 12.5], ["M9", 61.7, 62.5], ["M9", 61.7, 112.5], ["M9", 61.7, 162.5],
+    ["M9", 61.7, 212.5], ["M9", 61.7, 262.5], ["M9", 61.7, 312.5], ["M9", 61.7, 362.5], ["M9", 111.7, 12.5], ["M9", 111.7, 62.5],
+    ["M9", 111.7, 112.5], ["M9", 111.7, 162.5], ["M9", 111.7, 212.5], ["M9", 111.7, 262.5], ["M9", 111.7, 312.5], ["M9", 111.7, 362.5],
+    ["M9", 161.7, 12.5], ["M9", 161.7, 62.5], ["M9", 161.7, 112.5], ["M9", 161.7, 162.5], ["M9", 161.7, 212.5], ["M9", 161.7, 262.5],
+    ["M9", 161.7, 312.5], ["M9", 161.7, 362.5], ["M9", 211.7, 12.5], ["M9", 211.7, 62.5], ["M9", 211.7, 112.5], ["M9", 211.7, 162.5],
+    ["M9", 211.7, 212.5], ["M9", 211.7, 262.5], ["M9", 211.7, 312.5], ["M9", 211.7, 362.5], ["M9", 261.7, 12.5], ["M9", 261.7, 62.5],
+    ["M9", 261.7, 112.5], ["M9", 261.7, 162.5], ["M9", 261.7, 212.5], ["M9", 261.7, 262.5], ["M9", 261.7, 312.5], ["M9", 261.7, 362.5],
+    ["M9", 311.7, 12.5], ["M9", 311.7, 62.5], ["M9", 311.7, 112.5], ["M9", 311.7, 162.5], ["M9", 311.7, 212.5], ["M9", 311.7, 262.5],
+    ["M9", 311.7, 312.5], ["M9", 311.7, 362.5],
+]
