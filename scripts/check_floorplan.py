@@ -173,7 +173,7 @@ def trace_chains(design, chains):
                 master = components[instance]["master"]
                 if pin == "SI" or (pin == "D" and master.startswith("DLL")):
                     found.append(instance)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (instance, "Y") in pin_net:
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", master) and (instance, "Y") in pin_net:
                     frontier.append(pin_net[(instance, "Y")])
         return found, reached
 

@@ -1,0 +1,189 @@
+Timing constraints
+==================
+
+The constraints in ``constraints/`` time both levels at the slow corner (SS, 0.63 V,
+100 C) for setup and at the fast corner (FF) for hold. Times are in picoseconds and
+loads in femtofarads, the units of the ASAP7 libraries. Each level has one file per
+mode, which creates the clocks and holds the test pins, and a shared file
+(``mxu_tile.sdc``, ``mxu_cluster.sdc``) with uncertainty, drivers, derates and the
+port budgets, arranged by clock and interface.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file suffix
+     - ``clk``
+     - ``scan_en``
+     - ``scan_mode``
+     - ``pclk`` and ``clk``
+   * - functional
+     - ``_func``
+     - 1,111 ps
+     - 0
+     - 0
+     - asynchronous
+   * - scan shift
+     - ``_shift``
+     - 10,000 ps
+     - 1
+     - 1
+     - one clock, in phase
+   * - scan capture
+     - ``_capture``
+     - 1,111 ps
+     - 0
+     - 1
+     - asynchronous
+   * - memory BIST
+     - ``_mbist``
+     - 1,111 ps
+     - 0
+     - 0
+     - asynchronous
+   * - layout
+     - ``_flow``
+     - 1,111 ps
+     - free
+     - free
+     - asynchronous
+
+``pclk`` runs at 10 ns and ``tck`` at 40 ns in every mode. At the tile, ``scan_en``
+and ``scan_mode`` are ports. At the cluster, ``scan_mode`` is the TESTSETUP bit of
+the TAP, so the case analysis sits on the inverted output (``QN``) of that flop
+with the inverted value.
+
+The layout mode is the one that placement and repair read. It leaves the test pins
+free, so that shift and capture paths are repaired at the core period together with
+the functional ones. The sign-off modes then hold the pins by case analysis. The
+tile's abstract views are written from ``mxu_tile_views.sdc``, which is the layout
+mode without port drivers, because the cluster times its own drivers into the tile
+pins.
+
+Common settings
+---------------
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Every input is driven
+by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Cells and nets are derated by
+5% early and late. The SRAM (``fakeram_256x64``) has a typical view only, so its
+cells are derated by 10%, and figures that rest on it are estimates.
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` of the sign-off helper), so they stay right once the clock tree
+is built. Every ``-min`` delay is 0.
+
+Cluster port budgets
+--------------------
+
+These are the outside delays of the requirement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input
+     - output
+   * - load stream
+     - ``ld_*``
+     - ``clk``
+     - 600 ps
+     - 600 ps
+   * - result stream
+     - ``res_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - pass-through bus
+     - ``pt_*``
+     - ``clk``
+     - 390 ps
+     - 390 ps
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+   * - JTAG
+     - ``jtag_*``
+     - ``tck``
+     - 18 ns
+     - 18 ns
+   * - scan, shift mode
+     - ``scan_*``
+     - ``clk``
+     - 4 ns
+     - 4 ns
+
+In the at-speed modes the scan ports are not timed (see the exceptions below). In the
+layout mode they are timed at the core period from and to the pins (0 ps outside),
+so that repair buffers the long chain wires between the pins and the tiles.
+
+Tile port budgets
+-----------------
+
+The tile's ports are internal to the cluster, and every one of them faces a flop on
+both sides: tile inputs land on flops next to the I/O edge, tile outputs leave from
+flops, and the cluster drives and samples the tile pins from band registers. A path
+across the boundary is therefore flop, wire, pin, wire, flop, and the period is split
+between the two sides.
+
+A flop's clock-to-output and setup take about 120 ps at SS with its derate, and the
+uncertainty takes 30 ps, which leaves about 960 ps of wire and buffers for the whole
+path. The longest wire on the cluster side is the hop from a band register to the
+tile's I/O edge, at most the band depth of about 50 um, plus the repeaters of the
+south tiles' links in the horizontal channel. The longest on the tile side runs from
+a pin to its landing flop along the I/O edge, under 20 um. Neither side needs more
+than a third of the period, so the period is split evenly:
+
+* every tile input has an input delay of 0.5 x 1,111 = 555 ps;
+* every tile output has an output delay of 555 ps.
+
+Each side then keeps about 400 ps of margin for the clock skew between the tile's
+tree and the cluster's, which the cluster balances by driving the tile clock pins
+early by the tile's own insertion delay. In shift mode the same 50% applies to the
+10 ns period. ``signoff/mxu_tile.toml`` holds the tile to these budgets as shares of
+the period.
+
+Exceptions
+----------
+
+Each exception has its reason in a comment directly above it in the constraint
+files. The table lists them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+     - sign-off modes
+     - selects the mode
+   * - ``set_max_delay 1111 -ignore_clock_latency`` and ``set_false_path -hold``
+       between ``pclk`` and ``clk``
+     - all but shift
+     - the APB bridge crosses by a four-phase level handshake through two-flop
+       synchronizers
+   * - the same between ``tck`` and ``clk``
+     - all
+     - MBIST start, done, running and the fail flags cross by a level handshake
+       and synchronizers
+   * - the same from ``rst_n``, ``presetn`` and ``trst_n``
+     - all
+     - asynchronous resets, bounded to one core period
+   * - ``set_false_path`` from ``scan_in``, to ``scan_out``
+     - functional, capture, MBIST
+     - the tester uses the chains only while shifting at 10 ns
+   * - ``set_false_path`` to the tiles' ``scan_in`` pins
+     - functional, capture, MBIST, layout
+     - the tiles read their scan inputs only while shifting; at speed the path
+       through the lockup latch in front of each tile borrows half a cycle that
+       the tile budget does not give
+
+No crossing uses clock groups or a full false path, so every crossing keeps its bound
+of one core period, the bound of the specification.

@@ -1,0 +1,196 @@
+Floorplan, power grid and scan
+==============================
+
+The floorplan follows the data flow of the plan. ``flow/floorplan.py`` reads the
+synthesized netlist of a level, finds the macros and ports by name, sizes the
+outline and writes the outline, macro and pin commands that the router runs
+(``build/flow/LEVEL/outline.tcl`` and ``placement.tcl``). You rebuild a level from
+its floorplan with ``make build/flow/LEVEL/2_floorplan.odb``; each later stage
+(``3_power``, ``4_scan``, ``5_place``) saves its own database and reruns only when
+its inputs change. ``scripts/check_floorplan.py`` holds the placed result to the
+rules below, and CI runs it on both levels.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized cells, the area that the scan flops add, and
+the five SRAMs, at 54% utilization:
+
+  core area = (cell area + 0.0729 um2 per flop + 5 x 702 um2) / 0.54
+
+0.0729 um2 is the difference between ``SDFHx1`` and ``DFFHQNx1``. The core is square
+to within a row, and the die adds 1.08 um on every side for the pins. The run record
+of the first placement in ``runs/`` gives the current figures (about 141 um on a
+side for 45,000 cells). Repair adds 1 to 2 points of utilization by the end of
+placement, and the check accepts 50 to 62%.
+
+SRAM row
+~~~~~~~~
+
+The five ``fakeram_256x64`` macros (16.72 x 42 um, every pin on the left edge, on M4)
+stand in one row along the south edge of the core, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pins face
+   * - lane 0 weight bank
+     - MY
+     - east, into pin channel A
+   * - lane 1 weight bank
+     - R0
+     - west, into pin channel A
+   * - activation bank
+     - R0
+     - west, into the middle gap
+   * - lane 2 weight bank
+     - MY
+     - east, into pin channel B
+   * - lane 3 weight bank
+     - R0
+     - west, into pin channel B
+
+The outer banks sit flush with the core's west and east edges, and the two gaps
+around the activation bank share what is left (about 23 um each). Each lane's logic
+then fills the column above its own weight bank, and the activation bank's read
+data fans out across all lanes from the middle.
+
+The two pin channels are 6.48 um wide. Each carries the 278 pin wires of its two
+banks up to the logic, on M3 and M5 (about 180 and 135 tracks), and the banks'
+own obstructions stop at M4, so wires may also run over the macros on M5 and M6.
+Rows keep 3.3 um from the sides of a macro, so the pin channels get no rows at all:
+rows that short would get no well taps.
+
+Pins
+~~~~
+
+All 467 signal pins lie on the north edge, on M5, spread evenly (about 0.3 um
+apart). The load data words stand above the lane columns that they mostly feed
+(``wr_data[63:0]`` above lane 0, and so on), and the middle of the edge, above the
+activation bank, holds the load controls, job settings, broadcast word, clock,
+reset, results, MBIST bus and scan ports. ``clk`` sits near the middle of the edge,
+where the cluster's tree reaches it.
+
+Power grid
+~~~~~~~~~~
+
+``flow/power_mxu_tile.tcl`` builds M1 and M2 rails, M5 straps (0.12 um every
+5.4 um) and M6 straps (0.288 um every 5.4 um), and makes the M6 straps the tile's
+supply pins, which the cluster's M7 straps land on. The SRAMs' M4 supply bars join
+the M5 straps that cross them.
+
+Cluster
+-------
+
+Outline
+~~~~~~~
+
+The four tiles form a 2 x 2 array. The outline adds a strip of 10.8 um at the west
+and east edges for the pass-through stages, a north band of 51.3 um for the four top
+SRAMs and the load, activation buffer, sequencer and drain logic, and a south band of
+30.24 um for the registers, TAP, MBIST controller, reset logic and the south tiles'
+link registers. Both channels between the tiles are 8.64 um, under the 10 um limit.
+
+  width = 2 x 10.8 + 2 x tile width + 8.64
+
+  height = 30.24 + 2 x tile height + 8.64 + 51.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_tile0``
+     - north-west
+     - R0
+   * - ``u_tile1``
+     - north-east
+     - R0
+   * - ``u_tile2``
+     - south-west
+     - MX
+   * - ``u_tile3``
+     - south-east
+     - MX
+
+Every tile's I/O edge faces its own band, and the tiles' SRAM rows face the
+horizontal channel. The top SRAMs sit in the north band in two facing pairs: the
+activation buffers west of the centre and the result buffers east of it, so that the
+load path runs from the west half of the north edge and the result path to its east
+half.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east or south to north
+     - layer
+   * - north
+     - ``ld_*``, then ``clk`` and ``rst_n`` at the centre, then ``res_*``
+     - M5
+   * - west
+     - ``pt_in_*``, 120 um centred on the horizontal channel
+     - M4
+   * - east
+     - ``pt_out_*``, 120 um centred on the horizontal channel
+     - M4
+   * - south
+     - APB, then JTAG at the centre, then scan
+     - M5
+
+Power grid
+~~~~~~~~~~
+
+``flow/power_mxu_cluster.tcl`` gives the top cells the tile's rails and M5 and M6
+straps, and adds:
+
+* M7 straps of 0.544 um every 10.8 um over the whole die, which land on the tiles'
+  M6 supply pins;
+* M8 straps of 1.6 um, every 12.5 um in turn VDD and VSS;
+* M9 straps of 1.6 um under the bump columns, every 25 um in turn VSS and VDD.
+
+VDD and VSS bumps each lie on a 50 um grid on M9, and the two grids are 25 um apart
+in x and in y. ``signoff/mxu_cluster.toml`` lists the bumps as the supplies' sources
+(42 VDD and 56 VSS for the present outline), and the check confirms that each lies
+on an M9 strap of its own net. When the tile outline changes, the die changes, and
+the list has to follow it: the check fails until it does.
+
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
+because the default via arrays break the kit's via spacing and wire rules there.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx*``. After the floorplan,
+``flow/scan_swap.tcl`` replaces each by the ``SDFHx*`` of the same drive and
+threshold and ties its ``SE`` to ``scan_en``. Both cells give the inverse of the
+stored value on ``QN``, so the functional logic is unchanged; while shifting, an
+``SDFH`` stores the inverse of ``SI``, so each chain inverts its data once per flop,
+and the test patterns account for that. The TAP's flops run on ``tck`` and stay off
+the chains.
+
+After the first global placement, ``flow/scan_stitch.tcl`` stitches the chains in
+placement order, walking bands 5.4 um high in alternating directions.
+
+* Tile: the scan flops are cut into four columns of equal count. Chain ``c`` walks
+  down the west half of column ``c`` and up its east half, so both of its ends lie
+  near the I/O edge.
+* Cluster: the top's scan flops are cut into 16 segments of equal count from one
+  walk that starts in the south band, and the southern segments go to the south
+  tiles' chains (8 to 15). Chain ``c`` runs ``scan_in[c]``, its top segment, a
+  ``DLLx1`` lockup latch, segment ``c mod 4`` of tile ``c/4`` and ``scan_out[c]``.
+  APB flops come first in their segment, with a lockup latch where the chain passes
+  from ``pclk`` to ``clk``.
+
+A lockup latch is open while the clock of the flop before it is low, so it holds the
+shifted bit for half a cycle across the skew between the two trees. The chains are
+equal within one flop, well within the 2% of the requirement.
