@@ -726,6 +726,8 @@ def passthru():
 def mbist():
     rng = random.Random(1111)
     case = Case("mbist")
+    case.segment("activation beat offered during the memory test")
+    case.release([rng.getrandbits(256)])
     case.segment("job after the memory test")
     case.run_job(random_job(rng, E5M2, 4, 64, 2), vectors_before=1)
     return case
