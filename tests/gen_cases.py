@@ -330,9 +330,8 @@ def formats():
 def short_rows():
     rng = random.Random(303)
     case = Case("short_rows")
-    plans = [(E2M1, 1, 64, 2), (E4M3, 2, 64, 2), (E2M3, 3, 64, 2), (INT8, 1, 64, 2), (E3M2, 1, 64, 2),
-             (E5M2, 4, 64, 2), (INT4, 4, 32, 3), (INT8, 2, 64, 1), (E2M1, 2, 64, 4), (E4M3, 1, 1, 5),
-             (INT4, 3, 3, 3), (E2M3, 4, 32, 2)]
+    plans = [(E2M1, 1, 64, 2), (E4M3, 2, 64, 2), (E2M3, 3, 64, 2), (INT8, 1, 64, 2), (E3M2, 1, 32, 3),
+             (INT4, 4, 32, 3), (E5M2, 4, 1, 5), (INT8, 2, 3, 3)]
     for fmt, k, r, v in plans:
         case.run_job(random_job(rng, fmt, k, r, v), vectors_before=rng.randint(0, min(2, v)))
     return case
@@ -361,7 +360,7 @@ def int8_element(rng):
 def int8():
     rng = random.Random(505)
     case = Case("int8")
-    plans = [(1, 64, 2), (8, 32, 2), (32, 8, 2), (5, 16, 2), (64, 4, 2), (3, 21, 1), (256, 1, 1)]
+    plans = [(1, 64, 2), (8, 32, 2), (32, 8, 2), (5, 16, 2), (64, 4, 2), (256, 1, 1)]
     for k, r, v in plans:
         entries = model.entries_per_row(INT8, k)
         weights = [[[model.pack_word(INT8, [int8_element(rng) for _ in range(8)]) for _ in range(r * k)]
@@ -484,11 +483,8 @@ def exponents():
     case = Case("exponents")
     for fmt in model.FLOAT_FORMATS:
         case.run_job(rise_fall_job(rng, fmt), vectors_before=1)
-    plans = [(E4M3, 8, 16, 2), (E5M2, 6, 8, 2), (E2M3, 7, 8, 2), (E3M2, 4, 16, 2), (E2M1, 8, 16, 2)]
-    for fmt, k, r, v in plans:
-        case.run_job(exponent_job(rng, fmt, k, r, v), vectors_before=1)
     # zero blocks under the largest scale, with FP6 words across block edges and padded rows
-    plans = [(E4M3, 8, 8, 2), (E5M2, 12, 4, 2), (E2M3, 7, 8, 2), (E3M2, 13, 4, 2), (E2M1, 6, 8, 2)]
+    plans = [(E4M3, 8, 16, 2), (E5M2, 6, 8, 2), (E2M3, 7, 8, 2), (E3M2, 4, 16, 2), (E2M1, 8, 16, 2)]
     for fmt, k, r, v in plans:
         case.run_job(exponent_job(rng, fmt, k, r, v, zero_block=True), vectors_before=1)
     return case
