@@ -17,7 +17,7 @@ TILE = build/flow/mxu_tile
 CLUSTER = build/flow/mxu_cluster
 VIEWS = $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_SS.lib $(TILE)/views/mxu_tile_TT.lib $(TILE)/views/mxu_tile_FF.lib
 
-.PHONY: tile cluster synth floorplan place views equivalence check-floorplan early ci-flow clean-flow
+.PHONY: tile cluster synth floorplan place views equivalence check-floorplan early early-tile early-cluster ci-flow clean-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -78,9 +78,14 @@ check-floorplan: $(TILE)/5_place.def $(CLUSTER)/5_place.def
 	$(PYTHON) scripts/check_floorplan.py mxu_cluster $(CLUSTER)/5_place.def --tile-def $(TILE)/5_place.def
 
 # Constraints and taps of both levels by the sign-off command, before routing
-early: $(TILE)/5_place.def $(CLUSTER)/5_place.def
-	signoff run signoff/mxu_tile.toml -j $(THREADS) --early $(TILE)/5_place.def
-	signoff run signoff/mxu_cluster.toml -j $(THREADS) --early $(CLUSTER)/5_place.def
+SIGNOFF_JOBS ?= $(THREADS)
+early: early-tile early-cluster
+
+early-tile: $(TILE)/5_place.def
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/5_place.def
+
+early-cluster: $(CLUSTER)/5_place.def
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER)/5_place.def
 
 # The layout part of CI: both levels placed, the tile proved against its RTL, both levels checked
 ci-flow: equivalence check-floorplan early

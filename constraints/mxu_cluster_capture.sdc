@@ -18,10 +18,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 source constraints/mxu_cluster.sdc
-
-# Scan ports
-# The tester drives and samples the chains only while shifting at 10 ns, and the tiles read their scan
-# inputs only then, so at the core period these paths are not timed.
-set_false_path -from [get_ports scan_in]
-set_false_path -to [get_ports scan_out]
-set_false_path -to [get_pins {u_tile*/scan_in[*]}]

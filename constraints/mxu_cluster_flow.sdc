@@ -17,12 +17,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 source constraints/mxu_cluster.sdc
 
-# Scan ports at the core period, from and to the pins, so that repair buffers the chains' long wires
-set_input_delay {*}$core -max 0 [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max 0 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
-
-# The tiles read their scan inputs only while shifting at 10 ns. At the core period the path through
-# the lockup latch in front of each tile would borrow half a cycle that the tile's budget does not give.
-set_false_path -to [get_pins {u_tile*/scan_in[*]}]
+# Scan enable from the pin, so that its tree reaches the tiles, whose own budget takes half the
+# period, within the core period. It has to settle only within a 10 ns shift cycle.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

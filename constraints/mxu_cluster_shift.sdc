@@ -11,9 +11,3 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
 
 source constraints/mxu_cluster.sdc
-
-# Scan ports, 4 ns of the 10 ns shift period
-set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max 4000 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]

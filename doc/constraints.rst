@@ -119,9 +119,14 @@ These are the outside delays of the requirement.
      - 4 ns
      - 4 ns
 
-In the at-speed modes the scan ports are not timed (see the exceptions below). In the
-layout mode they are timed at the core period from and to the pins (0 ps outside),
-so that repair buffers the long chain wires between the pins and the tiles.
+The scan ports keep the shift mode's share of the period (40%) in the at-speed
+modes too, which ``signoff/mxu_cluster.toml`` states. In the layout mode ``scan_en``
+is timed from the pin (0 ps outside), so that its tree reaches the tiles within one
+core period; the tiles' own budget takes the other half. It only has to settle
+within a 10 ns shift cycle.
+
+While shifting, the load, result and pass-through ports keep the budgets of the
+functional modes, which ``signoff/mxu_cluster.toml`` states for the shift mode.
 
 Tile port budgets
 -----------------
@@ -176,14 +181,6 @@ files. The table lists them all.
    * - the same from ``rst_n``, ``presetn`` and ``trst_n``
      - all
      - asynchronous resets, bounded to one core period
-   * - ``set_false_path`` from ``scan_in``, to ``scan_out``
-     - functional, capture, MBIST
-     - the tester uses the chains only while shifting at 10 ns
-   * - ``set_false_path`` to the tiles' ``scan_in`` pins
-     - functional, capture, MBIST, layout
-     - the tiles read their scan inputs only while shifting; at speed the path
-       through the lockup latch in front of each tile borrows half a cycle that
-       the tile budget does not give
 
 No crossing uses clock groups or a full false path, so every crossing keeps its bound
 of one core period, the bound of the specification.

@@ -32,12 +32,10 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Constraints must time every endpoint. Two kinds are left out on purpose: the reset synchronizers'
-# first stages, whose asynchronous inputs a maximum delay bounds (check_setup does not count that), and
-# the tiles' scan inputs, which only the shift mode times.
+# Constraints must time every endpoint. The reset synchronizers' first stages are left out on purpose:
+# their asynchronous inputs are bounded by a maximum delay, which check_setup does not count.
 estimate_parasitics -placement
 set asynchronous_inputs {rst_n presetn trst_n}
-set shift_only_ends {u_tile*/scan_in*}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
     > $reports/5_place_check_setup.txt
 set file [open $reports/5_place_check_setup.txt]
@@ -52,9 +50,6 @@ foreach line $lines {
         set reading 0
         lappend untimed $line
     } elseif {$reading && [regexp {^  (\S+)$} $line -> name]} {
-        if {$level eq "mxu_cluster" && [string match $shift_only_ends $name]} {
-            continue
-        }
         set pin [get_pins -quiet $name]
         set others [expr {[llength $pin] ? {} : [list $name]}]
         foreach start [get_fanin -to $pin -startpoints_only] {

@@ -24,6 +24,32 @@ sdc = ["constraints/mxu_cluster_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/mxu_cluster_mbist.sdc"]
 
+# While shifting, the streams and the pass-through bus keep the budgets of the functional modes
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+# At speed the scan ports keep the shift mode's share of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x64"
 

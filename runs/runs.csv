@@ -1,0 +1,8 @@
+run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,slvt_pct,record
+tile_place_taps before,mxu_tile,placement check failed,,,,,,,53279 at synthesis,,tile_place_taps.rst
+tile_place_taps after,mxu_tile,detailed placement,0.029,0.000,not run,not routed,not routed,12305,56739,7.1,tile_place_taps.rst
+cluster_place_constraints before,mxu_cluster,timing check failed,-0.151,,,,,,,,cluster_place_constraints.rst
+cluster_place_constraints after,mxu_cluster,detailed placement,0.043,0.000,not run,not routed,not routed,98148,23678,6.0,cluster_place_constraints.rst
+clean_build,mxu_tile,detailed placement,0.025,0.000,not run,not routed,not routed,11051,47582,3.8,clean_build.rst
+clean_build,mxu_cluster,detailed placement,0.077,0.000,not run,not routed,not routed,88932,23055,4.5,clean_build.rst
+clean_build third early run,mxu_cluster,detailed placement,0.070,0.000,not run,not routed,not routed,,23268,,clean_build.rst
