@@ -15,6 +15,10 @@ if {$level eq "mxu_cluster"} {
 read_db $build/$::env(STAGE_INPUT)
 read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis: take the values of
+# the extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use_cells
 
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -27,10 +27,21 @@ repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 
-# Supplies of the new cells
+# Supplies of the new cells, and every supply pin on its net
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+set open_supplies {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies]} {
+    error "placement: [llength $open_supplies] supply pins are on no net: [lrange $open_supplies 0 4]"
+}
 
 # Constraints must time every endpoint. The reset synchronizers' first stages are left out on purpose:
 # their asynchronous inputs are bounded by a maximum delay, which check_setup does not count.
