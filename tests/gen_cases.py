@@ -75,6 +75,16 @@ BUFFER_BEATS = model.buffer_capacity(LANES) // 2
 
 FIGURE_CODE = {E4M3: 0, E5M2: 0, E2M3: 1, E3M2: 1, E2M1: 2, INT8: 3, INT4: 4}
 
+# Weight loads in parts, as (first lane, lanes written with real words). Words
+# for other lanes carry junk, which a later part overwrites or, past the last
+# lane, the tile ignores.
+WEIGHT_PARTS = [
+    [(0, [0]), (1, [1, 2, 3])],
+    [(0, [0, 1, 2]), (3, [3])],
+    [(0, [0, 1]), (2, [2, 3])],
+    [(0, [0, 1, 2, 3])],
+]
+
 
 def descriptor(target, tile, lane, address, count):
     return target | tile << 2 | lane << 4 | address << 8 | (count - 1) << 16
@@ -156,11 +166,22 @@ class Case:
         self.write(LD_DESC, descriptor(target, tile, lane, address, len(beats)))
         self.op(OP_WAIT_LOAD)
 
-    def load_weights(self, job, tiles=range(TILES)):
+    def load_weights(self, job, tiles=range(TILES), junk=None):
+        """Weights and weight scales; with junk, some tiles load in parts through a first lane other than 0."""
         for tile in tiles:
-            beats = [sum(job.weights[tile][lane][address] << (64 * lane) for lane in range(LANES))
-                     for address in range(job.r * job.k)]
-            self.load(WEIGHTS, tile, 0, 0, beats)
+            parts = WEIGHT_PARTS[tile] if junk else [(0, range(LANES))]
+            for first, lanes in parts:
+                beats = []
+                for address in range(job.r * job.k):
+                    beat = 0
+                    for word in range(4):
+                        lane = first + word
+                        if lane in lanes:
+                            beat |= job.weights[tile][lane][address] << (64 * word)
+                        else:
+                            beat |= junk.getrandbits(64) << (64 * word)
+                    beats.append(beat)
+                self.load(WEIGHTS, tile, first, 0, beats)
         for tile in tiles:
             for lane in range(LANES):
                 self.load(WEIGHT_SCALES, tile, lane, 0, scales_to_beats(job.wscales[tile][lane][:job.r * job.entries]))
@@ -205,9 +226,9 @@ class Case:
         per_beat = 2 * TILES * job.k * model.ELEMENTS_PER_WORD[job.fmt]
         self.op(OP_FIGURE, 0, job.number, FIGURE_CODE[job.fmt], start, end, per_beat)
 
-    def run_job(self, job, vectors_before=0, resync=False, figure=None):
+    def run_job(self, job, vectors_before=0, resync=False, figure=None, junk=None):
         """Weights, settings and START, then the vectors, then wait for every result."""
-        self.load_weights(job)
+        self.load_weights(job, junk=junk)
         self.configure(job)
         for index in range(vectors_before):
             self.load_vector(job, index)
@@ -332,8 +353,9 @@ def short_rows():
     case = Case("short_rows")
     plans = [(E2M1, 1, 64, 2), (E4M3, 2, 64, 2), (E2M3, 3, 64, 2), (INT8, 1, 64, 2), (E3M2, 1, 32, 3),
              (INT4, 4, 32, 3), (E5M2, 4, 1, 5), (INT8, 2, 3, 3)]
-    for fmt, k, r, v in plans:
-        case.run_job(random_job(rng, fmt, k, r, v), vectors_before=rng.randint(0, min(2, v)))
+    for index, (fmt, k, r, v) in enumerate(plans):
+        case.run_job(random_job(rng, fmt, k, r, v), vectors_before=rng.randint(0, min(2, v)),
+                     junk=rng if index in (1, 5) else None)
     return case
 
 
@@ -360,7 +382,7 @@ def int8_element(rng):
 def int8():
     rng = random.Random(505)
     case = Case("int8")
-    plans = [(1, 64, 2), (8, 32, 2), (32, 8, 2), (5, 16, 2), (64, 4, 2), (256, 1, 1)]
+    plans = [(1, 64, 2), (8, 32, 2), (32, 8, 2), (5, 16, 2), (64, 4, 2), (128, 2, 2), (256, 1, 1)]
     for k, r, v in plans:
         entries = model.entries_per_row(INT8, k)
         weights = [[[model.pack_word(INT8, [int8_element(rng) for _ in range(8)]) for _ in range(r * k)]
@@ -375,7 +397,7 @@ def int8():
                 words[0] = model.pack_word(INT8, [0x80] * 8)
             vectors.append((words, [random_scale(rng, 20) for _ in range(entries)]))
         job = Job(INT8, k, r, v, weights, wscales, vectors)
-        case.run_job(job, vectors_before=1)
+        case.run_job(job, vectors_before=1, junk=rng if k == 8 else None)
     return case
 
 
@@ -484,7 +506,7 @@ def exponents():
     for fmt in model.FLOAT_FORMATS:
         case.run_job(rise_fall_job(rng, fmt), vectors_before=1)
     # zero blocks under the largest scale, with FP6 words across block edges and padded rows
-    plans = [(E4M3, 8, 16, 2), (E5M2, 6, 8, 2), (E2M3, 7, 8, 2), (E3M2, 4, 16, 2), (E2M1, 8, 16, 2)]
+    plans = [(E4M3, 8, 16, 2), (E5M2, 6, 8, 2), (E2M3, 7, 8, 2), (E3M2, 4, 16, 2), (E2M1, 8, 16, 2), (E2M3, 100, 2, 2)]
     for fmt, k, r, v in plans:
         case.run_job(exponent_job(rng, fmt, k, r, v, zero_block=True), vectors_before=1)
     return case
