@@ -37,10 +37,6 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
-def snap_down(value, grid):
-    return round(math.floor(value / grid + 1e-6) * grid, 4)
-
-
 def load():
     tech = Tech()
     tech.readLef(f"{PLATFORM}/lef/asap7_tech_1x_201209.lef")
@@ -84,8 +80,7 @@ def bit_order(name):
 
 
 class Floorplan:
-    def __init__(self, block):
-        self.block = block
+    def __init__(self):
         self.commands = []
         self.placed_pins = set()
 
@@ -151,7 +146,7 @@ def tile(block):
         f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width} {height}}} "
         f"-core_area {{{TILE_EDGE} {TILE_EDGE} {round(TILE_EDGE + core_width, 4)} {round(TILE_EDGE + core_height, 4)}}}"
     ]
-    plan = Floorplan(block)
+    plan = Floorplan()
 
     # SRAM row along the south edge: weight banks in pairs that face each other across a pin channel,
     # the activation bank in the middle with its pins to the west, the outer banks flush with the core
@@ -202,7 +197,7 @@ def cluster(block):
     height = snap(SOUTH_BAND + 2 * tile_height + CHANNEL + NORTH_BAND, ROW_HEIGHT)
     log(f"tiles {tile_width} x {tile_height} um, die {width} x {height} um")
     outline = [f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width} {height}}} -core_area {{0 0 {width} {height}}}"]
-    plan = Floorplan(block)
+    plan = Floorplan()
 
     # Tiles: north row R0, south row MX, so that every I/O edge faces its own band
     west = STRIP

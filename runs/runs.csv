@@ -6,3 +6,4 @@ cluster_place_constraints after,mxu_cluster,detailed placement,0.043,0.000,not r
 clean_build,mxu_tile,detailed placement,0.025,0.000,not run,not routed,not routed,11051,47582,3.8,clean_build.rst
 clean_build,mxu_cluster,detailed placement,0.077,0.000,not run,not routed,not routed,88932,23055,4.5,clean_build.rst
 clean_build third early run,mxu_cluster,detailed placement,0.070,0.000,not run,not routed,not routed,,23268,,clean_build.rst
+ci_run,both,early sign-off,,,,,,,,,ci_run.rst

@@ -1,0 +1,29 @@
+CI run from a fresh clone
+=========================
+
+``.ci/run`` ran in a fresh clone of commit ``53b3410``, with the shared lock folder
+beside it and ``SIGNOFF_JOBS=4`` (CI itself gives the two early runs 7 cores each):
+
+.. code-block:: text
+
+   ci: sign-off lock, design and bench FAILED after 127 s
+   ci: tile placed passed in 46 s
+   ci: tile equivalent to its RTL passed in 22 s
+   ci: cluster placed on the tile's views passed in 61 s
+   ci: floorplan and scan targets passed in 10 s
+   ci: early sign-off of both levels passed in 459 s
+   5 passed, 1 failed
+
+   real	12m4.909s
+
+The one failure is in the design description, not in the flow:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 11 s
+           fail macros: 1 macros of the RTL are missing from "macros": mxu_tile
+
+The bench passed all 17 items in the same step. Both early sign-off runs ended
+PARTIAL with lock, placement, exceptions, constrained and sdc passing; the tile's
+took 7.6 minutes on four cores and sets the length of the run. The whole run is
+within the 20 minutes that CI aims at.
