@@ -17,7 +17,7 @@ TILE = build/flow/mxu_tile
 CLUSTER = build/flow/mxu_cluster
 VIEWS = $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_SS.lib $(TILE)/views/mxu_tile_TT.lib $(TILE)/views/mxu_tile_FF.lib
 
-.PHONY: tile cluster synth floorplan place views equivalence check-floorplan early early-tile early-cluster ci-flow clean-flow
+.PHONY: tile cluster synth floorplan place views pictures equivalence check-floorplan early early-tile early-cluster ci-flow clean-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -89,6 +89,16 @@ early-cluster: $(CLUSTER)/5_place.def
 
 # The layout part of CI: both levels placed, the tile proved against its RTL, both levels checked
 ci-flow: equivalence check-floorplan early
+
+# Pictures of both placed levels
+build/flow/%.png: scripts/layout_picture.tcl
+	LEVEL=$(notdir $*) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		< /dev/null > build/flow/$*.picture.log 2>&1
+
+$(TILE)/mxu_tile.png: $(TILE)/5_place.def
+$(CLUSTER)/mxu_cluster.png: $(CLUSTER)/5_place.def
+
+pictures: $(TILE)/mxu_tile.png $(CLUSTER)/mxu_cluster.png
 
 floorplan: $(TILE)/2_floorplan.odb
 synth: $(TILE)/1_synth.v $(CLUSTER)/1_synth.v

@@ -1,0 +1,22 @@
+# Layout picture of a placed level
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set build build/flow/$level
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+if {$level eq "mxu_cluster"} {
+    read_lef build/flow/mxu_tile/views/mxu_tile.lef
+}
+read_def $build/5_place.def
+
+# Cells and macros without the supply grid, about 800 pixels wide
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 800.0}]
+save_image -resolution $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/$level.png
+puts "picture: $build/$level.png"
