@@ -361,6 +361,9 @@ def check_bumps(config, design, report):
         off = [point for point in points
                if point[0] != "M9" or not any(a <= point[1] <= c and b <= point[2] <= d for a, b, c, d in straps)]
         report.check(points and not off, f"{len(points)} {net} bumps on its M9 straps ({len(off)} off: {off[:2]})")
+        bare = [strap for strap in straps
+                if not any(strap[0] <= point[1] <= strap[2] and strap[1] <= point[2] <= strap[3] for point in points)]
+        report.check(not bare, f"every {net} M9 strap has bumps ({len(bare)} without; scripts/bumps.py rewrites the list)")
     vdd = {(round(x, 1), round(y, 1)) for _, x, y in sources.get("VDD", [])}
     vss = {(round(x, 1), round(y, 1)) for _, x, y in sources.get("VSS", [])}
     pitch = all(((x + 50, y) in vdd or x + 50 > max(p[0] for p in vdd)) for x, y in vdd)
