@@ -100,7 +100,8 @@
  "spec": "doc/specification.rst",
  "model": "model/mxu_model.py",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "mxu_tile"
  ],
  "platform": "asap7",
  "flow": {
