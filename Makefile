@@ -3,8 +3,6 @@
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-PLATFORM = $(FLOW_HOME)/platforms/asap7
-SRAM_LIB = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 PYTHON ?= python3
 
 # RTL files of each level, from the design descriptions when they exist

@@ -162,7 +162,9 @@ VDD and VSS bumps each lie on a 50 um grid on M9, and the two grids are 25 um ap
 in x and in y. ``signoff/mxu_cluster.toml`` lists the bumps as the supplies' sources
 (42 VDD and 56 VSS for the present outline), and the check confirms that each lies
 on an M9 strap of its own net. When the tile outline changes, the die changes, and
-the list has to follow it: the check fails until it does.
+the list has to follow it: ``python3 scripts/bumps.py build/flow/mxu_cluster/5_place.def
+--write signoff/mxu_cluster.toml`` rewrites it from the placed grid, and the check
+fails until it has.
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the default via arrays break the kit's via spacing and wire rules there.
