@@ -547,7 +547,8 @@ def special_job(rng, fmt, k, r):
         cases.append(("inf_nan", [(4, 0x7C), (5, 0x7F)], None))
     for code in EDGES[fmt]:
         cases.append(("edge", [(rng.randrange(slots), code)], None))
-    cases.append(("weight_nan_scale", [], ("weight", rng.randrange(entries))))
+    cases.append(("weight_nan_scale_low", [], ("weight", 0)))
+    cases.append(("weight_nan_scale_high", [], ("weight", entries - 1)))
     cases.append(("zero_block_nan_scale", [], ("zero", 0)))
     cases.append(("huge_scales", [], ("huge", 0)))
     cases.append(("tiny_scales", [], ("tiny", 0)))
@@ -563,9 +564,10 @@ def special_job(rng, fmt, k, r):
     codes[3] = 0x7C if fmt == E5M2 else codes[3]
     codes[4] = 0x7C if fmt == E5M2 else codes[4]
     vectors.append((words_from_slots(fmt, codes), [random_scale(rng, 4) for _ in range(entries)]))
-    nan_scales = [random_scale(rng, 4) for _ in range(entries)]
-    nan_scales[-1] = 0xFF
-    vectors.append(([random_word(rng, fmt) for _ in range(k)], nan_scales))
+    for block in sorted({0, entries - 1}):
+        nan_scales = [random_scale(rng, 4) for _ in range(entries)]
+        nan_scales[block] = 0xFF
+        vectors.append(([random_word(rng, fmt) for _ in range(k)], nan_scales))
     if fmt in SPECIALS:
         codes = [random_element(rng, fmt) for _ in range(slots)]
         codes[rng.randrange(slots)] = specials[-1]
