@@ -144,7 +144,7 @@ class Case:
         self.op(OP_POLL, 0, address, p0=limit, p1=expect, p2=mask)
 
     def segment(self, note):
-        """Close the segment before this one; the testbench runs segments one at a time."""
+        """Close the segment before this one, since the testbench runs segments one at a time."""
         if self.program:
             self.op(OP_SEGMENT)
         self.pending_note = note
@@ -167,7 +167,7 @@ class Case:
         self.op(OP_WAIT_LOAD)
 
     def load_weights(self, job, tiles=range(TILES), junk=None):
-        """Weights and weight scales; with junk, some tiles load in parts through a first lane other than 0."""
+        """Weights and weight scales. With junk, some tiles load in parts through a first lane other than 0."""
         for tile in tiles:
             parts = WEIGHT_PARTS[tile] if junk else [(0, range(LANES))]
             for first, lanes in parts:
