@@ -408,7 +408,9 @@ Reset
 ``rst_n`` and ``presetn`` are synchronised by two-flop synchronisers, and the
 core and APB logic resets synchronously, because no scan flop of the kit has an
 asynchronous reset. Only the TAP uses asynchronous reset flops. Each clock runs
-while its reset is asserted.
+while its reset is asserted. At power-up all three resets are asserted together,
+and ``rst_n`` stays asserted for at least 8 ``pclk`` cycles and 24 ``clk``
+cycles, so that the APB bridge has settled before the core reset is taken.
 
 Core reset alone clears jobs, loads, buffers, results and registers, and stops
 a running MBIST without setting done. While it
