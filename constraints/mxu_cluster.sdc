@@ -41,8 +41,8 @@ set_input_delay {*}$core -min 0 [get_ports pt_in_*]
 set_output_delay {*}$core -max 390 [get_ports pt_out_*]
 set_output_delay {*}$core -min 0 [get_ports pt_out_*]
 
-# Scan chains, 4 ns of the 10 ns shift period and the same share at speed
-set scan_budget [expr {0.4 * $period}]
+# Scan chains, a share of the clk period that each mode file sets
+set scan_budget [expr {$scan_share * $period}]
 set_input_delay {*}$core -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out]

@@ -17,4 +17,7 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
+# The chains move only while shifting, so at the core period the scan ports keep a tenth of it outside
+set scan_share 0.1
+
 source constraints/mxu_cluster.sdc

@@ -10,4 +10,7 @@ create_clock -name tck -period 40000 [get_ports tck]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
 
+# Scan ports take 4 ns of the 10 ns shift period
+set scan_share 0.4
+
 source constraints/mxu_cluster.sdc

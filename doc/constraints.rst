@@ -119,11 +119,11 @@ These are the outside delays of the requirement.
      - 4 ns
      - 4 ns
 
-The scan ports keep the shift mode's share of the period (40%) in the at-speed
-modes too, which ``signoff/mxu_cluster.toml`` states. In the layout mode ``scan_en``
-is timed from the pin (0 ps outside), so that its tree reaches the tiles within one
-core period; the tiles' own budget takes the other half. It only has to settle
-within a 10 ns shift cycle.
+The chains move only while shifting, so in the at-speed modes the scan ports keep a
+tenth of the period outside (111 ps), which ``signoff/mxu_cluster.toml`` states; each
+mode file sets that share. In the layout mode ``scan_en`` is timed from the pin
+(0 ps outside), so that its tree reaches the tiles within one core period; the tiles'
+own budget takes the other half. It only has to settle within a 10 ns shift cycle.
 
 While shifting, the load, result and pass-through ports keep the budgets of the
 functional modes, which ``signoff/mxu_cluster.toml`` states for the shift mode.

@@ -125,6 +125,21 @@ activation buffers west of the centre and the result buffers east of it, so that
 load path runs from the west half of the north edge and the result path to its east
 half.
 
+Top cells
+~~~~~~~~~
+
+The pass-through stages are fixed before placement: each stage A flop stands at the
+west edge in the row of its ``pt_in_*`` pin, and each stage B flop at the east edge in
+the row of its ``pt_out_*`` pin. The bus then crosses the die once, from stage A to
+stage B through the horizontal channel, in one cycle with repeaters.
+
+``u_regs``, ``u_tap``, ``u_mbist`` and ``u_rst`` are held in a 60 um region in the
+middle of the south band, beside the APB and JTAG pins. The legalizer keeps every
+other cell out of a region, so the bands get no region of their own: the load,
+sequencer and drain logic has registers beside the tiles of both rows, and it follows
+its pins and macros. The rest of the south band takes the south tiles' link
+registers.
+
 Pins
 ~~~~
 

@@ -27,6 +27,8 @@ CHANNEL = 8.64
 STRIP = 10.8
 NORTH_BAND = 51.3
 SOUTH_BAND = 30.24
+PASS_MARGIN = 0.54
+SCAN_FLOP_WIDTH = 1.35
 
 
 def log(text):
@@ -82,12 +84,40 @@ def bit_order(name):
 class Floorplan:
     def __init__(self):
         self.commands = []
-        self.placed_pins = set()
+        self.placed_pins = {}
 
     def macro(self, inst, x, y, orientation):
         x, y = snap(x, SITE_WIDTH), snap(y, ROW_HEIGHT)
         self.commands.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation}")
         log(f"{inst.getName()} ({inst.getMaster().getName()}) at {x} {y} {orientation}")
+
+    def region(self, block, name, box, pattern):
+        """Keeps the cells whose names match the pattern inside the box (um); other cells may enter it."""
+        members = [inst for inst in block.getInsts()
+                   if not inst.getMaster().isBlock() and re.match(pattern, inst.getName())]
+        if not members:
+            sys.exit(f"floorplan: region {name} matches no cell with {pattern}")
+        area = sum(master_area(block, inst.getMaster()) for inst in members)
+        x1, y1, x2, y2 = box
+        self.commands += [
+            f"set region [odb::dbRegion_create [ord::get_db_block] {name}]",
+            "$region setRegionType INCLUSIVE",
+            f"odb::dbBox_create $region {round(x1 * 1000)} {round(y1 * 1000)} {round(x2 * 1000)} {round(y2 * 1000)}",
+            f"set group [odb::dbGroup_create $region {name}]",
+            "foreach inst [[ord::get_db_block] getInsts] {",
+            f"    if {{[regexp {{{pattern}}} [$inst getName]]}} {{",
+            "        $group addInst $inst",
+            "    }",
+            "}",
+        ]
+        log(f"region {name}: {len(members)} cells of {area:.0f} um2 in {(x2 - x1) * (y2 - y1):.0f} um2")
+
+    def fixed_cell(self, inst, x, y):
+        """Fixes a cell in the row at y, turned as that row is."""
+        row = math.floor(y / ROW_HEIGHT + 1e-6)
+        orientation = "R0" if row % 2 == 0 else "MX"
+        x, y = snap(x, SITE_WIDTH), round(row * ROW_HEIGHT, 4)
+        self.commands.append(f"place_inst -name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation} -status FIRM")
 
     def pins(self, names, edge, start, end, die):
         """Spread the pins in order along one edge, between start and end (um along the edge)."""
@@ -114,7 +144,7 @@ class Floorplan:
             self.commands.append(
                 f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]} {location[1]}}} "
                 f"-pin_size {{{size[0]} {size[1]}}} -force_to_die_boundary")
-            self.placed_pins.add(name)
+            self.placed_pins[name] = location
         log(f"{len(names)} pins on the {edge} edge from {start:.1f} to {end:.1f} um, {step:.3f} um apart")
 
 
@@ -224,6 +254,12 @@ def cluster(block):
     plan.macro(results[0], x, y, "MY")
     plan.macro(results[1], x + sram_width + SRAM_CHANNEL, y, "R0")
 
+    # Registers, TAP, MBIST controller and reset logic in the middle of the south band, beside the APB
+    # and JTAG pins. The legalizer keeps every other cell out of a region, so the rest of the band stays
+    # free for the south tiles' link registers, and the units that serve both bands get no region and
+    # follow their pins and macros.
+    plan.region(block, "south_units", (width / 2 - 30, 0, width / 2 + 30, SOUTH_BAND), r"(u_regs|u_tap|u_mbist|u_rst)\.")
+
     die = (width, height)
 
     # North edge: clock and reset at the centre, load stream to the west, result stream to the east
@@ -236,6 +272,19 @@ def cluster(block):
     span = 120.0
     plan.pins(ports(block, r"pt_in_.*"), "west", channel_middle - span / 2, channel_middle + span / 2, die)
     plan.pins(ports(block, r"pt_out_.*"), "east", channel_middle - span / 2, channel_middle + span / 2, die)
+
+    # Pass-through stages: each flop fixed in the row of its pin, stage A at the west edge and stage B
+    # at the east edge, so that the bus crosses the die in one hop between them
+    stages = {"stage_a": ("pt_in", PASS_MARGIN), "pt_out": ("pt_out", width - PASS_MARGIN - SCAN_FLOP_WIDTH)}
+    fixed = 0
+    for inst in block.getInsts():
+        match = re.match(r"u_passthru\.(stage_a|pt_out)_(valid|data\[(\d+)\])", inst.getName().replace("\\", ""))
+        if match:
+            port, x = stages[match.group(1)]
+            pin = f"{port}_valid" if match.group(2) == "valid" else f"{port}_data[{match.group(3)}]"
+            plan.fixed_cell(inst, x, plan.placed_pins[pin][1])
+            fixed += 1
+    log(f"{fixed} pass-through flops fixed beside their pins")
 
     # South edge: APB to the west, JTAG in the middle, scan to the east
     plan.pins(ports(block, r"pclk|presetn|apb_.*"), "south", STRIP, centre - 10.0, die)

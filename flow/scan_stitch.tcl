@@ -92,12 +92,11 @@ proc port_net {name} {
     return $net
 }
 
-# Lockup latch on the clock of the flop before it, placed beside that flop
-proc lockup {flop net name} {
+# Lockup latch on the clock of the flop before it, placed at x y
+proc lockup {flop net name x y} {
     set latch [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
     [$latch findITerm D] connect $net
-    lassign [$flop getLocation] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     return [output_net [$latch findITerm Q]]
@@ -133,7 +132,7 @@ proc chain {flops net name} {
         set inst [lindex $flop 0]
         set clock [lindex $flop 3]
         if {$previous ne "" && $clock ne [lindex $previous 3]} {
-            set net [lockup [lindex $previous 0] $net ${name}_lockup[incr count]]
+            set net [lockup [lindex $previous 0] $net ${name}_lockup[incr count] {*}[lrange $previous 1 2]]
         }
         [$inst findITerm SI] connect $net
         set net [output_net [$inst findITerm QN]]
@@ -170,19 +169,28 @@ if {$level eq "mxu_tile"} {
 } else {
     # Sixteen top segments of equal count, cut from one walk that starts in the south band, so that the
     # south tiles' chains (8 to 15) take the southern flops. Chain c runs scan_in[c], its top segment,
-    # a lockup latch into the tile tree, segment c mod 4 of tile c/4, and scan_out[c].
+    # a lockup latch into the tile tree, segment c mod 4 of tile c/4, and scan_out[c]. Each segment
+    # ends at its flop nearest the tile pin, and the latch stands at the pin, so that even at the core
+    # period the latch's half cycle leaves time for the tile.
     set walk [serpentine $flops $band up]
     puts "scan: stitching $count top flops into 16 chains through the tiles"
     foreach chain_index {8 9 10 11 12 13 14 15 0 1 2 3 4 5 6 7} position {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
         set segment [lrange $walk [expr {$position * $count / 16}] [expr {($position + 1) * $count / 16 - 1}]]
+        set tile [$block findInst "u_tile[expr {$chain_index / 4}]"]
+        set segment_index [expr {$chain_index % 4}]
+        set tile_pin [$tile findITerm "scan_in\[$segment_index\]"]
+        lassign [$tile_pin getAvgXY] found pin_x pin_y
+        lassign [lindex $segment 0] - first_x first_y
+        lassign [lindex $segment end] - last_x last_y
+        if {hypot($first_x - $pin_x, $first_y - $pin_y) < hypot($last_x - $pin_x, $last_y - $pin_y)} {
+            set segment [lreverse $segment]
+        }
         # APB flops first, so that the chain changes clock once before the tile
         set segment [concat [lsearch -all -inline -exact -index 3 $segment pclk] [lsearch -all -inline -not -exact -index 3 $segment pclk]]
         set name scan_chain$chain_index
         set net [chain $segment [port_net "scan_in\[$chain_index\]"] $name]
-        set net [lockup [lindex $segment end 0] $net ${name}_lockup_tile]
-        set tile [$block findInst "u_tile[expr {$chain_index / 4}]"]
-        set segment_index [expr {$chain_index % 4}]
-        reconnect [$tile findITerm "scan_in\[$segment_index\]"] $net
+        set net [lockup [lindex $segment end 0] $net ${name}_lockup_tile $pin_x $pin_y]
+        reconnect $tile_pin $net
         reconnect [$block findBTerm "scan_out\[$chain_index\]"] [output_net [$tile findITerm "scan_out\[$segment_index\]"]]
         puts "scan: chain $chain_index has [llength $segment] top flops before tile [expr {$chain_index / 4}]"
     }

@@ -10,8 +10,9 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
-# Replace each DFFHQN by the SDFH of the same drive and threshold. SDFH has the same QN polarity in
-# functional mode, so the logic around it stays; in shift mode it stores the inverse of SI.
+# Replace each DFFHQN by the SDFH of the same drive and threshold, in the same place and region
+# group. SDFH has the same QN polarity in functional mode, so the logic around it stays; in shift
+# mode it stores the inverse of SI.
 # The TAP runs on tck and stays off the chains
 set swapped 0
 foreach inst [$block getInsts] {
@@ -23,6 +24,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set orientation [$inst getOrient]
+    lassign [$inst getLocation] x y
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -35,6 +40,14 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
+    if {$status ni {NONE UNPLACED}} {
+        $scan setOrient $orientation
+        $scan setLocation $x $y
+        $scan setPlacementStatus $status
+    }
     incr swapped
 }
 puts "scan: $swapped flops swapped for scan flops"

@@ -273,6 +273,26 @@ def check_cluster(design, sizes, limits, report, settings, tile_chain):
     report.check(len(srams) == 4 and all(box[1] >= tile_top for box in srams.values()),
                  f"{len(srams)} top SRAMs in the north band, above {tile_top:.1f} um")
 
+    # Pass-through stages in the strips beside their pins, the south units in the south band
+    south_band = min(box[1] for _, box in south)
+    stray = []
+    for name, part in design["components"].items():
+        stage = re.match(r"u_passthru\.(stage_a|pt_out)_(valid|data\[(\d+)\])", name)
+        if stage:
+            port = "pt_in" if stage.group(1) == "stage_a" else "pt_out"
+            pin = design["pins"][f"{port}_valid" if stage.group(2) == "valid" else f"{port}_data[{stage.group(3)}]"]
+            x, y = part["x"] / dbu, part["y"] / dbu
+            near_edge = x < 10.8 if port == "pt_in" else x > width - 10.8
+            if not near_edge or abs(y - pin["y"] / dbu) > 2.0:
+                stray.append(name)
+    report.check(not stray, f"pass-through stage A at the west edge and stage B at the east edge, beside their pins "
+                 f"({len(stray)} elsewhere: {stray[:2]})")
+    units = [(name, part) for name, part in design["components"].items()
+             if re.match(r"(u_regs|u_tap|u_mbist|u_rst)\.", name) and part["y"] is not None]
+    outside = [name for name, part in units if part["y"] / dbu > south_band]
+    report.check(units and not outside, f"{len(units)} cells of the registers, TAP, MBIST controller and reset logic "
+                 f"in the south band below {south_band:.1f} um ({len(outside)} outside: {outside[:2]})")
+
     # Pin sides
     wanted = [(r"(clk|rst_n|ld_.*|res_.*)", "north"), (r"pt_in_.*", "west"), (r"pt_out_.*", "east"),
               (r"(pclk|presetn|apb_.*|tck|trst_n|jtag_.*|scan_.*)", "south")]

@@ -43,12 +43,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.390]
 output_ns = [0.0, 0.390]
 
-# At speed the scan ports keep the shift mode's share of the period
+# The chains move only while shifting, so at speed the scan ports keep a tenth of the period outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "mbist"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[macro]]
 name = "fakeram_256x64"
