@@ -14,3 +14,6 @@ equivalence = sh tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
 # Fail a layout step whose log shows a constraint that matches nothing
 layout_log_check = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+
+# Simulation of a unit testbench: $(call simulate,TOP,SOURCES,PLUSARGS)
+simulate = poppy sim --timescale 1ns/1ps --top $(1) $(2) $(3)
