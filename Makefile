@@ -105,3 +105,4 @@ place: $(TILE)/5_place.odb $(CLUSTER)/5_place.odb
 clean-flow:
 	rm -rf build/flow
 -include flow/route.mk
+-include tests/tests.mk

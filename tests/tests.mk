@@ -1,0 +1,23 @@
+# Model, unit and bench tests
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test model-test unit-test bench-test
+
+# reference model against exact sums
+model-test:
+	python3 -m pytest -q tests/model
+
+# unit testbenches of the lane, tile and top units
+unit-test:
+	$(MAKE) -C tests/lane test selftest
+	$(MAKE) -C tests/tile test
+	$(MAKE) -C tests/topdata test
+	python3 tests/topctl/run_units.py
+
+# cluster bench, mutants and coverage at both levels, by the sign-off command
+bench-test:
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_cluster
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_tile
+
+test: model-test unit-test bench-test
