@@ -72,8 +72,8 @@ by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. Cells and nets are derat
 cells are derated by 10%, and figures that rest on it are estimates.
 
 Port budgets count from the mean clock arrival at the registers
-(``at_mean_arrival`` of the sign-off helper), so they stay right once the clock tree
-is built. Every ``-min`` delay is 0.
+(``at_mean_arrival`` from the sign-off command's ``sdc.tcl``), so they stay right
+once the clock tree is built. Every ``-min`` delay is 0.
 
 Cluster port budgets
 --------------------
@@ -120,10 +120,10 @@ These are the outside delays of the requirement.
      - 4 ns
 
 The chains move only while shifting, so in the at-speed modes the scan ports keep a
-tenth of the period outside (111 ps), which ``signoff/mxu_cluster.toml`` states; each
+tenth of the period outside (111 ps), which ``signoff/mxu_cluster.toml`` states. Each
 mode file sets that share. In the layout mode ``scan_en`` is timed from the pin
-(0 ps outside), so that its tree reaches the tiles within one core period; the tiles'
-own budget takes the other half. It only has to settle within a 10 ns shift cycle.
+(0 ps outside), so that its tree reaches the tiles within one core period, because the
+tiles' own budget takes the other half. It only has to settle within a 10 ns shift cycle.
 
 While shifting, the load, result and pass-through ports keep the budgets of the
 functional modes, which ``signoff/mxu_cluster.toml`` states for the shift mode.

@@ -5,7 +5,7 @@ The floorplan follows the data flow of the plan. ``flow/floorplan.py`` reads the
 synthesized netlist of a level, finds the macros and ports by name, sizes the
 outline and writes the outline, macro and pin commands that the router runs
 (``build/flow/LEVEL/outline.tcl`` and ``placement.tcl``). You rebuild a level from
-its floorplan with ``make build/flow/LEVEL/2_floorplan.odb``; each later stage
+its floorplan with ``make build/flow/LEVEL/2_floorplan.odb``. Each later stage
 (``3_power``, ``4_scan``, ``5_place``) saves its own database and reruns only when
 its inputs change. ``scripts/check_floorplan.py`` holds the placed result to the
 rules below, and CI runs it on both levels.
@@ -190,7 +190,7 @@ Scan
 Synthesis maps every flop to ``DFFHQNx*``. After the floorplan,
 ``flow/scan_swap.tcl`` replaces each by the ``SDFHx*`` of the same drive and
 threshold and ties its ``SE`` to ``scan_en``. Both cells give the inverse of the
-stored value on ``QN``, so the functional logic is unchanged; while shifting, an
+stored value on ``QN``, so the functional logic is unchanged. While shifting, an
 ``SDFH`` stores the inverse of ``SI``, so each chain inverts its data once per flop,
 and the test patterns account for that. The TAP's flops run on ``tck`` and stay off
 the chains.

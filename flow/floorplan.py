@@ -84,6 +84,7 @@ def bit_order(name):
 class Floorplan:
     def __init__(self):
         self.commands = []
+        self.cells = []
         self.placed_pins = {}
 
     def macro(self, inst, x, y, orientation):
@@ -117,7 +118,7 @@ class Floorplan:
         row = math.floor(y / ROW_HEIGHT + 1e-6)
         orientation = "R0" if row % 2 == 0 else "MX"
         x, y = snap(x, SITE_WIDTH), round(row * ROW_HEIGHT, 4)
-        self.commands.append(f"place_inst -name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation} -status FIRM")
+        self.cells.append(f"place_inst -name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation} -status FIRM")
 
     def pins(self, names, edge, start, end, die):
         """Spread the pins in order along one edge, between start and end (um along the edge)."""
@@ -211,7 +212,7 @@ def tile(block):
     if missing:
         sys.exit(f"floorplan: ports without a place: {missing[:8]}")
     plan.pins(order, "north", TILE_EDGE, width - TILE_EDGE, (width, height))
-    return outline, plan.commands
+    return outline, plan
 
 
 def cluster(block):
@@ -293,16 +294,17 @@ def cluster(block):
     missing = [term.getName() for term in block.getBTerms() if term.getName() not in plan.placed_pins]
     if missing:
         sys.exit(f"floorplan: ports without a place: {missing[:8]}")
-    return outline, plan.commands
+    return outline, plan
 
 
 def main():
     tech, design = load()
     block = design.getBlock()
     log(f"{LEVEL}: {len(block.getInsts())} instances, {len(block.getBTerms())} ports")
-    outline, placement = tile(block) if LEVEL == "mxu_tile" else cluster(block)
+    outline, plan = tile(block) if LEVEL == "mxu_tile" else cluster(block)
     write(f"{BUILD}/outline.tcl", outline)
-    write(f"{BUILD}/placement.tcl", placement)
+    write(f"{BUILD}/placement.tcl", plan.commands)
+    write(f"{BUILD}/cells.tcl", plan.cells or ["# No cells are fixed at this level"])
 
 
 main()

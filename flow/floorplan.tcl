@@ -34,5 +34,9 @@ source $build/placement.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 3.3 -halo_width_y 2
 
+# Cells that the generator fixes, after the rows are cut: a fixed cell already in a row keeps tapcell
+# from cutting that row around the macros
+source $build/cells.tcl
+
 report_design_area
 write_db $build/2_floorplan.odb

@@ -24,6 +24,6 @@ The one failure is in the design description, not in the flow:
            fail macros: 1 macros of the RTL are missing from "macros": mxu_tile
 
 The bench passed all 17 items in the same step. Both early sign-off runs ended
-PARTIAL with lock, placement, exceptions, constrained and sdc passing; the tile's
+PARTIAL with lock, placement, exceptions, constrained and sdc passing. The tile's
 took 7.6 minutes on four cores and sets the length of the run. The whole run is
 within the 20 minutes that CI aims at.

@@ -47,10 +47,9 @@ Tries
 
 The last is the flow now: with the stages fixed at their edges, repair buffers the
 bus well without a wire limit, and the cut at 100 um, which helped the tile, cost the
-cluster 18 ps. At speed the chains do not move, so the scan ports' budget there only
-keeps them timed; the shift mode keeps its 4 ns. The cluster now has 32,842 cells
-after repair against 23,055 before, most of them repeaters on the bus and on the
-links that cross the tiles.
+cluster 18 ps. The last four tries ran on rows that crossed the tiles (see below), so
+their figures compare with each other but not with the final one. At speed the chains do not move, so the scan ports' budget there only
+keeps them timed, and the shift mode keeps its 4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +59,7 @@ links that cross the tiles.
      - after
    * - cluster WNS at SS, ideal clocks
      - +70.3 ps
-     - +59.3 ps
+     - +27.2 ps
    * - tile WNS at SS, ideal clocks
      - +25.2 ps
      - +25.2 ps
@@ -75,8 +74,23 @@ links that cross the tiles.
      - in the south band (all 1,571 cells)
    * - SLVT share, tile and cluster
      - 3.8% and 4.5%
-     - 3.8% and 7.4%
+     - 3.8% and 3.7%
+
+The early sign-off run on that layout then failed its tap rule:
+
+.. code-block:: text
+
+   fail tapped_rows: 30.205 % (at most 2), of the rows lie over 30 um from a tap, as a row at (38, 117.99)
+   fail taps: 890 cells lie over 30 um from a tap: _4411_ at (159.273, 205.74), ...
+
+The pass-through flops had been fixed before the rows were cut, and ``tapcell`` left
+every row that held one whole, across the tiles, with no taps under the tiles. The
+generator now writes the fixed cells into a file of their own, which the floorplan
+step reads after ``tapcell``, and the check fails on any row under a macro (seen on a
+DEF with one such row added). With the rows cut again the cluster placed with
++27.2 ps, and its cells fell from 32,842 to 23,011: the repeaters that repair had put
+in the rows across the tiles were gone.
 
 The floorplan check now holds both stages to their edges and the south units to the
-south band; a DEF with one stage A flop and one TAP cell moved failed both checks.
+south band. A DEF with one stage A flop and one TAP cell moved failed both checks.
 Hold, routing and congestion in the channels were not run.

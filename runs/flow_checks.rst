@@ -4,7 +4,7 @@ Flow checks on bad inputs
 The placement step fails on an untimed endpoint, a constraint that matches nothing
 and a supply pin on no net, and the floorplan check on an illegal macro or pin. Each
 was seen to fail once on a deliberately damaged input, in a scratch copy of the
-tile's build (commit ``e6a66ae``); none of the damage was committed.
+tile's build (commit ``e6a66ae``). None of the damage was committed.
 
 .. list-table::
    :header-rows: 1
@@ -36,5 +36,5 @@ script, and nothing failed: the router connects the supplies of the cells that i
 adds by the rules that the power grid step left in the database. The check therefore
 looks at every instance's supply pins itself, which the second try showed.
 
-Overlapping macros and a macro outside the die were not tried; the same part of the
+Overlapping macros and a macro outside the die were not tried. The same part of the
 floorplan check judges them.

@@ -7,4 +7,4 @@ clean_build,mxu_tile,detailed placement,0.025,0.000,not run,not routed,not route
 clean_build,mxu_cluster,detailed placement,0.077,0.000,not run,not routed,not routed,88932,23055,4.5,clean_build.rst
 clean_build third early run,mxu_cluster,detailed placement,0.070,0.000,not run,not routed,not routed,,23268,,clean_build.rst
 ci_run,both,early sign-off,,,,,,,,,ci_run.rst
-cluster_floorplan_regions,mxu_cluster,detailed placement,0.059,0.000,not run,not routed,not routed,89959,32842,7.4,cluster_floorplan_regions.rst
+cluster_floorplan_regions,mxu_cluster,detailed placement,0.027,0.000,not run,not routed,not routed,88929,23011,3.7,cluster_floorplan_regions.rst

@@ -9,7 +9,7 @@ flat netlists with ``scripts/cell_report.py`` (macros included, one cell each).
 Tile
 ----
 
-45,251 cells and 9,430 registers; synthesis estimated the clock missed by 31 ps, which
+45,251 cells and 9,430 registers. Synthesis estimated the clock missed by 31 ps, which
 placement repair closed (+25 ps, ``clean_build.rst``).
 
 .. list-table::
@@ -93,7 +93,7 @@ hold 1.5 times the planned size, so it stands, but with little room left.
 Cluster top
 -----------
 
-17,234 cells and 5,530 registers (planned 14,000); synthesis met the clock by 3 ps.
+17,234 cells and 5,530 registers (planned 14,000). Synthesis met the clock by 3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -143,5 +143,5 @@ Cluster top
      - 104
      - 121
 
-The SLVT share after synthesis is 0.0% at both levels; placement repair brings it to
-3.8% (tile) and 4.5% (cluster), under the 32% limit.
+The SLVT share after synthesis is 0.0% at both levels, and placement repair brings it to
+3.8% (tile) and 4.5% (cluster) in the first clean build, under the 32% limit.

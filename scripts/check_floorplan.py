@@ -145,6 +145,16 @@ def check_common(design, sizes, report):
                 and min(boxes[a][3], boxes[b][3]) > max(boxes[a][1], boxes[b][1])]
     report.check(not overlaps, f"no macros overlap {overlaps[:2]}")
 
+    # Rows stop at the macros, so that every row ends in a tap
+    crossing = []
+    for row in design["rows"]:
+        x, y, count, step = int(row[3]) / dbu, int(row[4]) / dbu, int(row[7]), int(row[11]) / dbu
+        for name, (x1, y1, x2, y2) in boxes.items():
+            if y1 <= y < y2 and x < x2 and x + count * step > x1:
+                crossing.append(row[1])
+                break
+    report.check(not crossing, f"{len(design['rows'])} rows, none under a macro ({len(crossing)} are: {crossing[:3]})")
+
     # Cells and macros, as signoff counts them for utilization
     cell_area = sum(sizes[part["master"]][0] * sizes[part["master"]][1]
                     for part in components.values() if part["master"] in sizes)
