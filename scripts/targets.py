@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""Targets that sign-off does not measure"""
+
+import argparse
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, target, measured, passed):
+        self.rows.append((target, measured, passed))
+        print(f"targets: {'pass' if passed else 'FAIL'}  {target}: {measured}", flush=True)
+
+    def print(self):
+        width = max(len(target) for target, _, _ in self.rows)
+        print(f"\n{'target':{width}s}  {'result':6s}  measured")
+        for target, measured, passed in self.rows:
+            print(f"{target:{width}s}  {'pass' if passed else 'FAIL':6s}  {measured}")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    """Die, rows, placed components and the layers of signal and supply wires."""
+    design = {"rows": [], "components": {}, "signal_layers": set(), "supply_layers": set()}
+    section = None
+    statement = ""
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                design["die"] = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif words[0] == "ROW":
+                design["rows"].append(words)
+            elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section:
+                statement += " " + line.strip()
+                if not line.rstrip().endswith(";"):
+                    continue
+                if section == "COMPONENTS":
+                    found = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)",
+                                     statement)
+                    if found:
+                        name, master, x, y, orient = found.groups()
+                        design["components"][name.replace("\\", "")] = (master, int(x), int(y), orient)
+                else:
+                    layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d)", statement))
+                    design["signal_layers" if section == "NETS" else "supply_layers"] |= layers
+                statement = ""
+    return design
+
+
+def core_area(design):
+    dbu = design["dbu"]
+    boxes = []
+    for row in design["rows"]:
+        x, y = int(row[3]), int(row[4])
+        count, step = int(row[7]), int(row[11])
+        boxes.append((x, y, x + count * step, y + 270))
+    left = min(box[0] for box in boxes) / dbu
+    bottom = min(box[1] for box in boxes) / dbu
+    right = max(box[2] for box in boxes) / dbu
+    top = max(box[3] for box in boxes) / dbu
+    return (right - left) * (top - bottom)
+
+
+def slvt_share(netlist):
+    report = subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_report.py"), netlist],
+                            capture_output=True, text=True, cwd=ROOT).stdout
+    counts = {flavour: int(count) for flavour, count in re.findall(r"^(RVT|LVT|SLVT)\s+(\d+)", report, re.MULTILINE)}
+    return counts
+
+
+def layer_range(layers):
+    ordered = sorted(layers, key=LAYERS.index)
+    return f"{ordered[0]} to {ordered[-1]}" if ordered else "none"
+
+
+def check_tile(table, design, sizes):
+    dbu = design["dbu"]
+    die = design["die"]
+    width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+    area = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design["components"].values()
+               if master in sizes and not NOT_COUNTED.match(master))
+    utilization = 100.0 * area / core_area(design)
+    table.add("tile utilization 54% (50 to 62% after repair)", f"{utilization:.1f}%", 50.0 <= utilization <= 62.0)
+    table.add("tile near-square (sides within 5%)", f"{width:.2f} x {height:.2f} um",
+              abs(width / height - 1.0) <= 0.05)
+
+
+def check_cluster(table, design, sizes):
+    dbu = design["dbu"]
+    tiles = {}
+    for name, (master, x, y, orient) in design["components"].items():
+        if master == "mxu_tile":
+            width, height = sizes["mxu_tile"]
+            tiles[name] = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+    table.add("cluster tiles in a 2 x 2 array", f"{len(tiles)} tiles", len(tiles) == 4)
+    if len(tiles) != 4:
+        return
+    ordered = sorted(tiles.values(), key=lambda box: (box[1], box[0]))
+    south, north = sorted(ordered[:2]), sorted(ordered[2:])
+    horizontal = min(box[1] for box in north) - max(box[3] for box in south)
+    vertical = max(row[1][0] - row[0][2] for row in (south, north))
+    table.add("cluster horizontal channel at most 10 um", f"{horizontal:.2f} um", 0 < horizontal <= 10.0)
+    table.add("cluster vertical channel at most 10 um", f"{vertical:.2f} um", 0 < vertical <= 10.0)
+
+
+def check_layers(table, level, design, signal_top, supply):
+    signal = design["signal_layers"]
+    if signal:
+        passed = max(map(LAYERS.index, signal)) <= LAYERS.index(signal_top)
+        table.add(f"{level} signals on M1 to {signal_top}", layer_range(signal), passed)
+    else:
+        table.add(f"{level} signals on M1 to {signal_top}", "no signal wires: not routed yet", False)
+    supply_layers = design["supply_layers"]
+    table.add(f"{level} supply grid on {', '.join(supply)}", layer_range(supply_layers),
+              all(layer in supply_layers for layer in supply)
+              and max(map(LAYERS.index, supply_layers)) == LAYERS.index(supply[-1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--cluster-netlist", required=True)
+    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--cluster-def", required=True)
+    parser.add_argument("--tile-lef", required=True, help="tile abstract, for its size in the cluster")
+    parser.add_argument("--scan", required=True, help="scan_lengths.json of the scan shift simulation")
+    parser.add_argument("--timing", required=True, help="flat_timing.json of the flat timing run")
+    args = parser.parse_args()
+    table = Table()
+
+    # Threshold mix
+    counts = {}
+    for level, path in (("mxu_tile", args.tile_netlist), ("mxu_cluster", args.cluster_netlist)):
+        counts[level] = slvt_share(path)
+        cells = sum(counts[level].values())
+        share = 100.0 * counts[level].get("SLVT", 0) / cells if cells else 100.0
+        table.add(f"{level} SLVT at most 32% of cells", f"{share:.1f}% of {cells}", cells > 0 and share <= 32.0)
+    total = sum(counts["mxu_cluster"].values()) + 4 * sum(counts["mxu_tile"].values())
+    slvt = counts["mxu_cluster"].get("SLVT", 0) + 4 * counts["mxu_tile"].get("SLVT", 0)
+    table.add("cluster with its tiles SLVT at most 32% of cells", f"{100.0 * slvt / max(total, 1):.1f}% of {total}",
+              total > 0 and 100.0 * slvt / total <= 32.0)
+
+    # Outlines and layers
+    lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+    lefs += [PLATFORM / "lef" / "fakeram_256x64.lef", pathlib.Path(args.tile_lef)]
+    sizes = lef_sizes(lefs)
+    print(f"targets: reading {args.tile_def} and {args.cluster_def}", flush=True)
+    tile = read_def(args.tile_def)
+    cluster = read_def(args.cluster_def)
+    check_tile(table, tile, sizes)
+    check_cluster(table, cluster, sizes)
+    check_layers(table, "tile", tile, "M6", ["M6"])
+    check_layers(table, "cluster", cluster, "M7", ["M8", "M9"])
+
+    # Clock at the registers behind the cluster's ports, from the flat timing run
+    timing = json.loads(pathlib.Path(args.timing).read_text()) if pathlib.Path(args.timing).exists() else None
+    ports = (timing or {}).get("port_registers", {}).get("func SS", {}).get("clk")
+    if timing and timing.get("clocks") == "propagated" and ports:
+        table.add("clk insertion delay at port registers (figure)",
+                  f"{ports['earliest_ps']:.1f} to {ports['latest_ps']:.1f} ps over {ports['registers']}", True)
+        table.add("clk skew at port registers (figure)", f"{ports['skew_ps']:.1f} ps", True)
+    else:
+        why = "no flat timing run" if not timing else "clocks ideal: no tree in these databases"
+        table.add("clk insertion delay and skew at port registers", why, False)
+
+    # Chains, from the scan shift simulation
+    scan = json.loads(pathlib.Path(args.scan).read_text()) if pathlib.Path(args.scan).exists() else None
+    if scan and len(scan["lengths"]) == scan["chains"] == 16:
+        lengths = list(scan["lengths"].values())
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        table.add("16 chains within 2% of the longest, shifted", f"{min(lengths)} to {max(lengths)} flops, "
+                  f"{spread:.2f}%", scan["passed"] and spread <= 2.0)
+    else:
+        table.add("16 chains within 2% of the longest, shifted",
+                  "no scan shift result" if not scan else f"{len(scan['lengths'])} chains passed", False)
+
+    table.print()
+    failed = sum(not passed for _, _, passed in table.rows)
+    print(f"targets: {'FAIL' if failed else 'PASS'}, {failed} of {len(table.rows)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
