@@ -3,8 +3,9 @@ Floorplan, power grid and scan
 
 The floorplan follows the data flow of the plan. ``flow/floorplan.py`` reads the
 synthesized netlist of a level, finds the macros and ports by name, sizes the
-outline and writes the outline, macro and pin commands that the router runs
-(``build/flow/LEVEL/outline.tcl`` and ``placement.tcl``). You rebuild a level from
+outline and writes the commands that the router runs: the outline, then macros,
+pins and regions, then the cells that it fixes (``build/flow/LEVEL/outline.tcl``,
+``placement.tcl`` and ``cells.tcl``). You rebuild a level from
 its floorplan with ``make build/flow/LEVEL/2_floorplan.odb``. Each later stage
 (``3_power``, ``4_scan``, ``5_place``) saves its own database and reruns only when
 its inputs change. ``scripts/check_floorplan.py`` holds the placed result to the
