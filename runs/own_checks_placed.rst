@@ -90,6 +90,10 @@ corner took 6 to 8 s.
      - +2.6 ps
      - -6.7 ps (TNS -1,717 ps)
 
+The same script run in the open timer, as a check that it keeps to OpenROAD's
+commands, gave +2.54 ps for the functional mode at SS in 2 min 11 s, against
++2.56 ps in 7 s.
+
 The hold misses are input ports with 0 ps of minimum delay straight into
 registers, such as ``pt_in_data[0]`` into ``u_passthru.stage_a_data[0]``, with
 8 ps of hold uncertainty. Placement repairs no hold, so these are expected until

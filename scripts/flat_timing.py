@@ -59,6 +59,11 @@ def main():
         tile = corner_spef(args.tile_parasitics, corner) if args.tile_parasitics else None
         if cluster and tile:
             spefs[corner] = (cluster, tile)
+    for folder in (args.cluster_parasitics, args.tile_parasitics):
+        found = sorted(path.name for path in pathlib.Path(folder).glob("*.spef")) if folder else []
+        if found and len(spefs) < len(CORNER_FILES):
+            print(f"flat_timing: FAIL {folder} holds {found}, not a slow and a fast corner's SPEF")
+            return 1
     if len(spefs) < len(CORNER_FILES) and args.estimate:
         source = "estimated from placement"
         estimates = []
