@@ -22,7 +22,7 @@ TIMING_CLOCKS ?= $(if $(filter 5_place,$(SCRIPTS_STAGE)),ideal,propagated)
 own-checks:
 	@failed=""; \
 	for check in scan-sim four-state-rtl four-state flat-timing ir-drop targets; do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	test -z "$$failed"
