@@ -17,3 +17,9 @@ layout_log_check = ! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 
 # Simulation of a unit testbench: $(call simulate,TOP,SOURCES,PLUSARGS)
 simulate = poppy sim --timescale 1ns/1ps --top $(1) $(2) $(3)
+
+# Netlist simulation with the cells' timing off: $(call simulate_netlist,TOP,SOURCES,PLUSARGS)
+simulate_netlist = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) $(2) $(3)
+
+# Simulator options that write switching activity (SAIF) from FROM to TO in ps: $(call activity,FILE,FROM,TO)
+activity = --activity $(1) --activity-from $(2) -timeout $(3)
