@@ -83,7 +83,7 @@ early-tile: $(TILE)/5_place.def
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/5_place.def
 
 early-cluster: $(CLUSTER)/5_place.def
-	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) --early $(CLUSTER)/5_place.def
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) -D tile_views=$(TILE)/views --early $(CLUSTER)/5_place.def
 
 # The layout part of CI: both levels placed, the tile proved against its RTL, both levels checked
 ci-flow: equivalence check-floorplan early
@@ -106,3 +106,4 @@ clean-flow:
 	rm -rf build/flow
 -include flow/route.mk
 -include tests/tests.mk
+-include scripts/scripts.mk
