@@ -3,10 +3,13 @@
 include = "signoff/mxu_cluster.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/flow/mxu_tile/final_views"
+
 [files]
 synth = "build/flow/mxu_cluster/1_synth.v"
-def = "build/flow/mxu_cluster/6_final.def"
-gds = "build/flow/mxu_cluster/6_final.gds"
+def = "build/flow/mxu_cluster/8_final.def"
+gds = "build/flow/mxu_cluster/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -53,11 +56,13 @@ output_pct = [0.0, 10.0]
 [[macro]]
 name = "fakeram_256x64"
 
+# The routed tile's views; an early run on the placed cluster takes the placed tile's with
+# -D tile_views=build/flow/mxu_tile/views
 [[macro]]
 name = "mxu_tile"
-lef = "build/flow/mxu_tile/views/mxu_tile.lef"
-gds = "build/flow/mxu_tile/6_final.gds"
-lib = { slow = "build/flow/mxu_tile/views/mxu_tile_SS.lib", typical = "build/flow/mxu_tile/views/mxu_tile_TT.lib", fast = "build/flow/mxu_tile/views/mxu_tile_FF.lib" }
+lef = "$tile_views/mxu_tile.lef"
+gds = "build/flow/mxu_tile/8_final.gds"
+lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT.lib", fast = "$tile_views/mxu_tile_FF.lib" }
 
 # Scan flops, chains and lockup latches are added after the floorplan
 [[inserted]]
