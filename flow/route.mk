@@ -1,0 +1,50 @@
+# Clock tree, routing and finish of both levels
+
+FINAL_VIEWS = $(TILE)/final_views/mxu_tile.lef $(TILE)/final_views/mxu_tile_SS.lib \
+	$(TILE)/final_views/mxu_tile_TT.lib $(TILE)/final_views/mxu_tile_FF.lib
+KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: tile-final cluster-final final-views
+
+tile-final: $(TILE)/8_final.gds $(FINAL_VIEWS)
+cluster-final: $(CLUSTER)/8_final.gds
+final-views: $(FINAL_VIEWS)
+
+# Clock tree, with setup and hold repaired on the built tree
+build/flow/%/6_cts.odb: build/flow/%/5_place.odb flow/cts.tcl flow/corners.tcl constraints/%_flow.sdc
+	STAGE_INPUT=5_place.odb $(call layout,$*,flow/cts.tcl,build/flow/$*/6_cts.log)
+	$(call layout_log_check,build/flow/$*/6_cts.log)
+
+# Global route, repair and detailed route
+build/flow/%/7_route.odb: build/flow/%/6_cts.odb flow/route.tcl flow/corners.tcl
+	STAGE_INPUT=6_cts.odb $(call layout,$*,flow/route.tcl,build/flow/$*/7_route.log)
+
+# Fill, checks, DEF, netlist and parasitics
+build/flow/%/8_final.odb: build/flow/%/7_route.odb flow/finish.tcl flow/corners.tcl
+	STAGE_INPUT=7_route.odb $(call layout,$*,flow/finish.tcl,build/flow/$*/8_final.log)
+
+build/flow/%/8_final.def build/flow/%/8_final.v build/flow/%/8_final.spef: build/flow/%/8_final.odb
+	@test -f $@
+
+# The cluster's stages time the tile by the views of the routed tile
+$(CLUSTER)/6_cts.odb $(CLUSTER)/7_route.odb $(CLUSTER)/8_final.odb: $(FINAL_VIEWS)
+
+# GDS: the kit's cells and, at the cluster, the tile's GDS merged into the routed DEF
+$(TILE)/8_final.gds: $(TILE)/8_final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --top mxu_tile --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--lef $(KIT_LEF)/fakeram_256x64.lef > $(TILE)/8_final_gds.log 2>&1 || { tail -5 $(TILE)/8_final_gds.log; exit 1; }
+
+$(CLUSTER)/8_final.gds: $(CLUSTER)/8_final.def $(TILE)/8_final.gds $(TILE)/final_views/mxu_tile.lef flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --top mxu_cluster --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--lef $(KIT_LEF)/fakeram_256x64.lef --lef $(TILE)/final_views/mxu_tile.lef --block-gds $(TILE)/8_final.gds \
+		> $(CLUSTER)/8_final_gds.log 2>&1 || { tail -5 $(CLUSTER)/8_final_gds.log; exit 1; }
+
+# Tile views of the routed tile: one session for each corner
+$(TILE)/final_views/mxu_tile_%.lib: $(TILE)/8_final.odb $(TILE)/8_final.spef flow/final_views.tcl constraints/mxu_tile_views.sdc
+	mkdir -p $(TILE)/final_views
+	CORNER=$* $(call layout,mxu_tile,flow/final_views.tcl,$(TILE)/final_views/$*.log)
+
+$(TILE)/final_views/mxu_tile.lef: $(TILE)/final_views/mxu_tile_SS.lib

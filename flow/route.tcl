@@ -1,0 +1,50 @@
+# Global and detailed routing
+
+source flow/corners.tcl
+
+# Route globally and read the congestion
+global_route -congestion_report_file $reports/7_congestion.rpt -verbose
+time_built_tree estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Stop ahead of detailed routing while timing is far from met
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+if {$worst_setup < -20 || $worst_hold < -5} {
+    error [format "route: setup %.1f ps and hold %.1f ps on global routes, too far from met" $worst_setup $worst_hold]
+}
+
+# Route in detail
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+puts "route: [detailed_route_num_drvs] violations after detailed routing"
+check_antennas -report_file $reports/7_route_antennas.txt
+
+# Save before extraction, which drops the router's patches
+write_db $build/7_route.odb
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 20 -format end > $reports/7_route_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/7_route_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/7_route_setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_drv.txt
+report_design_area
