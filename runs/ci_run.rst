@@ -27,3 +27,25 @@ The bench passed all 17 items in the same step. Both early sign-off runs ended
 PARTIAL with lock, placement, exceptions, constrained and sdc passing. The tile's
 took 7.6 minutes on four cores and sets the length of the run. The whole run is
 within the 20 minutes that CI aims at.
+
+Second run
+----------
+
+After the pass-through flops were fixed at the edges and the design description
+listed the tile among the macros, ``.ci/run`` ran again in a fresh clone (commit
+``a76319a``, ``SIGNOFF_JOBS=4``):
+
+.. code-block:: text
+
+   ci: sign-off lock, design and bench passed in 123 s
+   ci: tile placed passed in 43 s
+   ci: tile equivalent to its RTL passed in 21 s
+   ci: cluster placed on the tile's views passed in 59 s
+   ci: floorplan and scan targets passed in 7 s
+   ci: early sign-off of both levels passed in 417 s
+   6 passed, 0 failed
+
+   real	11m9.635s
+
+The placed tile had +25.2 ps and the cluster +27.2 ps of setup slack at SS, with 3.8%
+and 3.7% SLVT cells.

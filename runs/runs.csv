@@ -8,3 +8,4 @@ clean_build,mxu_cluster,detailed placement,0.077,0.000,not run,not routed,not ro
 clean_build third early run,mxu_cluster,detailed placement,0.070,0.000,not run,not routed,not routed,,23268,,clean_build.rst
 ci_run,both,early sign-off,,,,,,,,,ci_run.rst
 cluster_floorplan_regions,mxu_cluster,detailed placement,0.027,0.000,not run,not routed,not routed,88929,23011,3.7,cluster_floorplan_regions.rst
+ci_run second,both,early sign-off,0.025 and 0.027,0.000,not run,not routed,not routed,,,3.8 and 3.7,ci_run.rst
