@@ -38,5 +38,21 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # from cutting that row around the macros
 source $build/cells.tcl
 
+# Keep cells off the row beside each tile's north and south edges. The rail on a tile's edge gets no
+# via from the straps, because the tile's abstract blocks M1 to M6 right up to that edge, so the cells
+# there would draw their current along the thin rail.
+if {$level eq "mxu_cluster"} {
+    set block [ord::get_db_block]
+    set row_height [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mxu_tile"} {
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_height}]
+        odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $row_height}] [$box xMax] [$box yMin]
+    }
+}
+
 report_design_area
 write_db $build/2_floorplan.odb
