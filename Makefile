@@ -107,3 +107,14 @@ clean-flow:
 -include flow/route.mk
 -include tests/tests.mk
 -include scripts/scripts.mk
+
+# Every level to GDS, the sign-off command at each level, tile first, then the own checks on the final
+# databases; each part runs even when one before it fails
+.PHONY: signoff
+signoff: tile-final cluster-final
+	@failed=""; \
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed mxu_tile"; \
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) || failed="$$failed mxu_cluster"; \
+	$(MAKE) --no-print-directory own-checks SCRIPTS_STAGE=8_final TILE_VIEWS=$(TILE)/final_views || failed="$$failed own-checks"; \
+	echo "signoff failed:$${failed:- none}"; \
+	test -z "$$failed"
