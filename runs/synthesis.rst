@@ -86,9 +86,26 @@ Inside one lane:
      - 54
      - 53
 
-The tile is 45,000 cells against the planned 26,000, so the lanes are 1.7 times the
-size that the plan assumed. The locked ceiling is 52,000 cells, and the netlist may
-hold 1.5 times the planned size, so it stands, but with little room left.
+The tile is 45,000 cells against the planned 26,000, so the lanes are about twice
+the size that the plan assumed. The size limit of the tile's sign-off is 1.5 times
+its 52,000 cells, or 78,000 cells at synthesis, so the tile stands within it.
+
+Lanes per tile
+--------------
+
+At ``LANES`` = 4 a lane is 8,800 cells and the rest of the tile about 10,050, so
+``LANES`` = 3 would give a tile of about 36,450 cells and ``LANES`` = 5 about 54,050.
+``LANES`` = 3 comes nearest the planned 26,000, but the cluster would then form 96
+FP8 products per cycle against the 128 that the specification asks for at four
+lanes, and every throughput goal (128 FP8, 160 FP6, 256 FP4 and INT4, 64 INT8) would
+be missed by a quarter. ``LANES`` therefore stays at 4.
+
+The tile is far above its estimate because of the lanes. The input organizer
+(2,815 cells), which unpacks seven formats and selects a scale for each element, the
+alignment of 16 products (2,167) and the concatenate-shift tree with the exponent
+adds (1,893) are the largest units, and 1,300 cells of each lane are inverters that
+the inverting scan-ready flops need. The scale stores and readers (5,900 cells) are
+as the plan estimated.
 
 Cluster top
 -----------
