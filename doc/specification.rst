@@ -172,7 +172,8 @@ Mp = Ma x Mb (at most 16 bits) and exponent Ep = Ea + Eb + (Xa - 127) +
 
 Special products. A product is NaN when either element is NaN, either scale is
 0xFF, or one element is an infinity and the other is zero. It is +Inf or -Inf
-when an infinity meets a finite non-zero element, with the sign of the product.
+when an infinity meets a finite non-zero element or another infinity, with the
+sign of the product.
 Special products contribute nothing to the sum. A lane keeps sticky NaN, +Inf
 and -Inf flags for the row.
 
@@ -184,10 +185,11 @@ a cycle is zero or special, the cycle's sum is zero.
 Alignment. Each non-zero, non-special product is placed in a 24-bit field as
 Mp x 2^8 and shifted right by Emax - Ep, truncating the bits shifted out (a
 shift of 24 or more gives zero). The signs are then applied and the up to 16
-terms added exactly into a 30-bit two's complement lane sum S whose least
-significant bit has exponent Emax - 8.
+terms added exactly into a two's complement lane sum S whose least
+significant bit has exponent Emax - 8. The magnitude of S never exceeds 2^24 (four
+INT8 products), so 26 bits hold it.
 
-Normalize. The magnitude abs(S) (at most 2^28) is shifted left until its leading
+Normalize. The magnitude abs(S) is shifted left until its leading
 one stands in bit 28, and the exponent is lowered by the same count. The term
 T is the signed value of that 29-bit magnitude, and Et its least significant
 bit's exponent. A zero sum gives T = 0 and Et = -2048, the lowest exponent, so a
