@@ -60,7 +60,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=formats",
+   "+test=short_rows",
+   "+test=stalls",
+   "+test=int8",
+   "+test=exponents",
+   "+test=specials",
+   "+test=refusals",
+   "+test=resets",
+   "+test=passthru",
+   "+test=mbist",
+   "+test=tap"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_tile0"
