@@ -54,3 +54,44 @@ proc time_built_tree {args} {
     read_sdc constraints/$::level\_flow.sdc
     {*}$args
 }
+
+# Ports that meet logic with no buffer or inverter between: inputs with any other load, and outputs
+# with any other driver
+proc is_buffer {cell} {
+    foreach pattern {BUF* INV* CKINV* HB*} {
+        if {[string match $pattern [get_property $cell ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc unbuffered_ports {} {
+    set found {}
+    set clock_ports [get_ports -quiet [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
+    foreach port [all_inputs] {
+        if {$port in $clock_ports} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            if {![is_buffer [get_cells -of_objects $pin]]} {
+                lappend found $port
+                break
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        if {[llength $driver] && ![is_buffer [get_cells -of_objects $driver]]} {
+            lappend found $port
+        }
+    }
+    return $found
+}
+
+# Put a buffer on each such port
+proc buffer_ports_directly {stage} {
+    foreach port [unbuffered_ports] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
+            -buffer_name port_buffer -net_name port_net
+        puts "$stage: buffered [get_full_name $port]"
+    }
+}

@@ -6,6 +6,9 @@ source flow/corners.tcl
 # The platform prices clock wires at 51 ohm/um, where the M5 that the tree is routed on has 19.
 set_wire_rc -clock -layer M5
 
+# Buffer the ports that meet logic directly
+buffer_ports_directly cts
+
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that
 # they talk to. They are hung on the register tree once it is built.
@@ -24,8 +27,7 @@ puts "cts: [llength $srams] SRAM clock pins taken off the tree of $sram_roots"
 # LVT buffers give about 190 ps of insertion at SS with half the cells of RVT ones, which took 290 ps.
 estimate_parasitics -placement
 set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_buffer $tree_buffer \
-    -max_skew 30
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_buffer $tree_buffer
 report_clock_skew -digits 1
 
 # Hang each SRAM on the nearest leaf of the tree

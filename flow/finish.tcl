@@ -10,10 +10,8 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Count routing faults
-puts "finish: [check_wiring] wiring faults"
-detailed_route -check_only -output_drc $reports/8_final_drc.rpt
-puts "finish: [detailed_route_num_drvs] router violations"
+# Check the routing with the fill in place
+drt::check_drc -output_file $reports/8_final_drc.rpt
 
 # Write the layout, its netlist and its parasitics
 write_db $build/8_final.odb

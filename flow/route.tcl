@@ -14,6 +14,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
+
+# Buffer again the ports whose buffers the repairs took out
+buffer_ports_directly route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 check_placement -verbose
@@ -22,7 +25,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Stop ahead of detailed routing while timing is far from met
+# Stop ahead of detailed routing on a port without a buffer, or while timing is far from met
+set unbuffered [unbuffered_ports]
+if {[llength $unbuffered]} {
+    error "route: [llength $unbuffered] ports meet logic with no buffer: [lmap port [lrange $unbuffered 0 9] { get_full_name $port }]"
+}
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 if {$worst_setup < -20 || $worst_hold < -5} {
@@ -38,7 +45,9 @@ check_antennas -report_file $reports/7_route_antennas.txt
 write_db $build/7_route.odb
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
