@@ -5,7 +5,7 @@ FINAL_VIEWS = $(TILE)/final_views/mxu_tile.lef $(TILE)/final_views/mxu_tile_SS.l
 KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: tile-final cluster-final final-views
+.PHONY: tile-final cluster-final final-views final-pictures
 
 tile-final: $(TILE)/8_final.gds $(FINAL_VIEWS)
 cluster-final: $(CLUSTER)/8_final.gds
@@ -48,3 +48,10 @@ $(TILE)/final_views/mxu_tile_%.lib: $(TILE)/8_final.odb $(TILE)/8_final.spef flo
 	CORNER=$* $(call layout,mxu_tile,flow/final_views.tcl,$(TILE)/final_views/$*.log)
 
 $(TILE)/final_views/mxu_tile.lef: $(TILE)/final_views/mxu_tile_SS.lib
+
+# Pictures of both routed levels
+final-pictures: $(TILE)/8_final.png $(CLUSTER)/8_final.png
+
+build/flow/%/8_final.png: build/flow/%/8_final.def scripts/layout_picture.tcl
+	LEVEL=$* STAGE=8_final QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		< /dev/null > build/flow/$*/8_final.picture.log 2>&1
