@@ -37,7 +37,8 @@ pins:
    * - no rows in the whole vertical channel
      - -171.2 ps (``ld_valid`` to ``u_load.ld_ready``)
      - -1,086 ps
-     - overflow 22,000 tracks in the horizontal channel (on adjusted capacity)
+     - overflow 22,000 tracks in the horizontal channel (on adjusted capacity);
+       setup -24.6 ps and hold -5.4 ps on the global routes after the tree's repair
    * - no rows in the south half only
      - -120.6 ps (``u_load.next_addr``, ``u_drain.res_count``)
      - -1,932 ps

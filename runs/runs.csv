@@ -9,6 +9,6 @@ clean_build third early run,mxu_cluster,detailed placement,0.070,0.000,not run,n
 ci_run,both,early sign-off,,,,,,,,,ci_run.rst
 cluster_floorplan_regions,mxu_cluster,detailed placement,0.027,0.000,not run,not routed,not routed,88929,23011,3.7,cluster_floorplan_regions.rst
 ci_run second,both,early sign-off,0.025 and 0.027,0.000,not run,not routed,not routed,,,3.8 and 3.7,ci_run.rst
-cluster_route_channel rows in channel,mxu_cluster,global route failed,-0.025,,-0.005,"1102 nets across 666 tracks",not routed,,,,cluster_route_channel.rst
-cluster_route_channel no channel rows,mxu_cluster,global route overflow,-0.171 at placement,-1.086,,22000 tracks,not routed,,,,cluster_route_channel.rst
+cluster_route_channel rows in channel,mxu_cluster,global route failed,0.027 at placement,0.000,,"1102 nets across 666 tracks",not routed,,,,cluster_route_channel.rst
+cluster_route_channel no channel rows,mxu_cluster,global route overflow,-0.171 at placement and -0.025 at global route,-1.086 at placement,-0.005 at global route,22000 tracks,not routed,,,,cluster_route_channel.rst
 cluster_route_channel south half,mxu_cluster,detailed placement,-0.121,-1.932,,not run,not routed,,,,cluster_route_channel.rst
