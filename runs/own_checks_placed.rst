@@ -179,3 +179,24 @@ delay and skew) was not measured and that target fails. Signal routing layers ar
 not measurable before routing and fail too. The simulator commands are taken from
 ``tools/tools.mk`` (``simulate``, ``simulate_netlist`` and ``activity``); these runs
 used the same commands given on the make command line.
+
+Cluster VDD drop after the row blockage
+---------------------------------------
+
+All 298 cells over the cluster's limit stood in the rows beside the tiles' north and
+south edges, whose edge rail gets no via from the straps. The floorplan now keeps
+cells off those rows (commit ``68b45bc``), and the same check on the new placement
+reads:
+
+.. code-block:: text
+
+   level        rail   power mW  drop mV  drop %  limit %  result
+   mxu_tile     VDD       27.87     1.78   0.283     0.75  pass
+   mxu_tile     VSS       27.87     1.74   0.277     0.75  pass
+   mxu_cluster  VDD      128.62    13.38   2.123     2.25  pass
+   mxu_cluster  VSS      128.62     7.83   1.243     2.25  pass
+   together     VDD                        2.406     3.00  pass
+   together     VSS                        1.520     3.00  pass
+
+The cluster's VDD drop passes with 0.13 points to spare, on placement wire loads and
+the SRAM's typical-only view, so it is an estimate.
