@@ -44,6 +44,13 @@ pins:
      - -1,932 ps
      - not run
 
+A third trial kept the south-half floorplan and registered the result handshake
+before the 32-bit ``RES_COUNT`` adder in the drain, so that ``res_ready`` reaches
+only a flop beside its pin (the bench's twelve runs passed with it). Placement then
+read -84.5 ps (TNS -352 ps): the ``ld_ready`` output (565 ps against 481) and the
+load unit's address registers behind ``ld_valid`` (-50 ps). That change was tried in
+a separate checkout and is not in the design.
+
 The floorplan was returned to the first version, which meets placement timing, and
 the cluster is not routed yet. The next run must give the links to the south band a
 path that does not end in the channels: south-band link registers placed under the

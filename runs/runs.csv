@@ -12,3 +12,4 @@ ci_run second,both,early sign-off,0.025 and 0.027,0.000,not run,not routed,not r
 cluster_route_channel rows in channel,mxu_cluster,global route failed,0.027 at placement,0.000,,"1102 nets across 666 tracks",not routed,,,,cluster_route_channel.rst
 cluster_route_channel no channel rows,mxu_cluster,global route overflow,-0.171 at placement and -0.025 at global route,-1.086 at placement,-0.005 at global route,22000 tracks,not routed,,,,cluster_route_channel.rst
 cluster_route_channel south half,mxu_cluster,detailed placement,-0.121,-1.932,,not run,not routed,,,,cluster_route_channel.rst
+cluster_route_channel south half and registered count,mxu_cluster,detailed placement,-0.084,-0.352,,not run,not routed,,,,cluster_route_channel.rst
