@@ -87,11 +87,16 @@ proc unbuffered_ports {} {
     return $found
 }
 
-# Put a buffer on each such port
+# Put a buffer beside the pin of each such port
 proc buffer_ports_directly {stage} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
     foreach port [unbuffered_ports] {
+        set box [[$block findBTerm [get_full_name $port]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
-            -buffer_name port_buffer -net_name port_net
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net
         puts "$stage: buffered [get_full_name $port]"
     }
 }

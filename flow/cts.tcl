@@ -82,6 +82,7 @@ time_built_tree estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 10
+buffer_ports_directly cts
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

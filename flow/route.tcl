@@ -11,12 +11,11 @@ report_tns -digits 3
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
 
-# Buffer again the ports whose buffers the repairs took out
+# Buffer again the ports whose buffers the setup repair took out, ahead of hold repair
 buffer_ports_directly route
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repaired.rpt
 check_placement -verbose
