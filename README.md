@@ -23,8 +23,8 @@ in the last column, recorded in `runs/`, at commit FIGURES_COMMIT.
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
 | MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles (upper bound, polled) | bench `mbist` |
-| tile setup at SS, 1.111 ns | slack >= 0 | +63.8 ps, sign-off, routed | `tile_route` |
-| tile hold at FF | slack >= 0 | +6.2 ps, sign-off, routed | `tile_route` |
+| tile setup at SS, 1.111 ns | slack >= 0 | +51.4 ps, sign-off, routed | `tile_route` |
+| tile hold at FF | slack >= 0 | +10.7 ps, sign-off, routed | `tile_route` |
 | cluster setup at SS, placed | within 5% of the period | +27.2 ps | `cluster_route_channel` |
 | cluster routing | no overflow | global route fails in the south vertical channel | `cluster_route_channel` |
 | SLVT share | at most 32% of cells | tile 3.8%, top 3.7% (placed) | `clean_build` |
