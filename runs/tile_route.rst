@@ -89,22 +89,27 @@ Results
      - +10.9 ps
    * - sign-off setup slack
      - +63.8 ps
-     - SETUP2
+     - +51.4 ps
    * - sign-off hold slack
      - +6.2 ps
-     - HOLD2
+     - +10.7 ps
    * - cell area
      - 11,265 um2
      - 11,252 um2
    * - sign-off electrical
      - 9 ports unbuffered
-     - ELEC2
+     - pass
 
 Sign-off of the routed tile passed placement, equiv, lvs, grid, crossings, macros,
 parasitics, slack, corners, routing, power, gatesim, drc, ir, exceptions, constrained,
-clocks and sdc. Its power was 26.5 mW and its static drop 0.29% (limit 0.6%). The
-remaining failures are not in the layout: branch coverage (79.9%, at least 90), mutants
-(56.7%, at least 85) and an unread input (``job_entries[6]``).
+clocks and sdc. Its power was 26.5 mW and its static drop 0.29% (limit 0.6%). In the
+first run the remaining failures were not in the layout: branch coverage (79.9%, at
+least 90) and mutants (56.7%, at least 85), because the tile's bench description ran
+only the workload, and an unread input (``job_entries[6]``). With every bench run in
+the tile's description, the second run passed coverage and mutants too, and failed
+only the unread input, which is now listed under ``[[allow]]`` with its reason (the
+scale pointers count entries modulo 64). No whole run has been made since that entry;
+``runs/signoff.csv`` holds the second run's recorded figures.
 
 The tile's clock arrives at its registers 168 ps after the clock pin at SS (98 ps at
 FF), which is the insertion delay that the routed views give the cluster.
