@@ -17,7 +17,9 @@ south edge, the lanes above them and every pin on the north edge.
 
 The design is **not signed off**. The tile is routed and has a full sign-off run;
 the cluster is placed but not routed. The figures below come from the runs named
-in the last column, recorded in `runs/`, at commit FIGURES_COMMIT.
+in the last column, each recorded in `runs/` with its commit: the bench figures
+from CI at commit `d8719ed`, placement and the own checks from commit `68b45bc`,
+and the tile's route and sign-off from the stage scripts of commit `4ffcf66`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -53,8 +55,12 @@ Closed:
 Open:
 
 - Cluster routing: global routing overflows in the vertical channel between the
-  south tiles (`runs/cluster_route_channel.rst`), so the cluster has no clock
-  tree, routed database, GDS or sign-off run yet.
+  south tiles (`runs/cluster_route_channel.rst`). Without rows there, detailed
+  routing stalled in the horizontal channel beside the pass-through bus
+  (`runs/cluster_route_detail_trial.rst`). The cluster has no routed database,
+  GDS or sign-off run yet.
+- The tile's last whole sign-off run failed only on its unread scale-count bit,
+  which is now allowed with its reason; no whole run has been made since.
 - The own checks on final netlists: scan shift, four-state reset, flat timing
   and the IDCODE and MBIST runs on the final netlist have run only on the placed
   netlists and on RTL.
