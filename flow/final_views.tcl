@@ -9,13 +9,13 @@ foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 read_liberty $sram_lib
-read_db $build/8_final.odb
+read_db $build/$::env(STAGE_INPUT).odb
 read_sdc constraints/mxu_tile_views.sdc
 source $platform/setRC.tcl
 
 # Time the extracted wires with the built tree
 set_propagated_clock [all_clocks]
-read_spef $build/8_final.spef
+read_spef $build/$::env(STAGE_INPUT).spef
 report_clock_latency -clock clk -digits 1
 
 write_timing_model -library_name mxu_tile_$corner $build/final_views/mxu_tile_$corner.lib

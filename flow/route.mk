@@ -5,9 +5,12 @@ FINAL_VIEWS = $(TILE)/final_views/mxu_tile.lef $(TILE)/final_views/mxu_tile_SS.l
 KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
+# The tile's last stage, 9_eco where the tile needed an ECO
+TILE_FINAL ?= 8_final
+
 .PHONY: tile-final cluster-final final-views final-pictures
 
-tile-final: $(TILE)/8_final.gds $(FINAL_VIEWS)
+tile-final: $(TILE)/$(TILE_FINAL).gds $(FINAL_VIEWS)
 cluster-final: $(CLUSTER)/8_final.gds
 final-views: $(FINAL_VIEWS)
 
@@ -30,22 +33,29 @@ build/flow/%/8_final.def build/flow/%/8_final.v build/flow/%/8_final.spef: build
 # The cluster's stages time the tile by the views of the routed tile
 $(CLUSTER)/6_cts.odb $(CLUSTER)/7_route.odb $(CLUSTER)/8_final.odb: $(FINAL_VIEWS)
 
-# GDS: the kit's cells and, at the cluster, the tile's GDS merged into the routed DEF
-$(TILE)/8_final.gds: $(TILE)/8_final.def flow/gds.py
-	$(PYTHON) flow/gds.py $< $@ --top mxu_tile --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
-		$(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--lef $(KIT_LEF)/fakeram_256x64.lef > $(TILE)/8_final_gds.log 2>&1 || { tail -5 $(TILE)/8_final_gds.log; exit 1; }
+# Last timing fixes on the routed layout
+build/flow/%/9_eco.odb: build/flow/%/8_final.odb flow/eco.tcl flow/corners.tcl
+	STAGE_INPUT=8_final.odb $(call layout,$*,flow/eco.tcl,build/flow/$*/9_eco.log)
 
-$(CLUSTER)/8_final.gds: $(CLUSTER)/8_final.def $(TILE)/8_final.gds $(TILE)/final_views/mxu_tile.lef flow/gds.py
-	$(PYTHON) flow/gds.py $< $@ --top mxu_cluster --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
-		$(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		--lef $(KIT_LEF)/fakeram_256x64.lef --lef $(TILE)/final_views/mxu_tile.lef --block-gds $(TILE)/8_final.gds \
-		> $(CLUSTER)/8_final_gds.log 2>&1 || { tail -5 $(CLUSTER)/8_final_gds.log; exit 1; }
+build/flow/%/9_eco.def build/flow/%/9_eco.v build/flow/%/9_eco.spef: build/flow/%/9_eco.odb
+	@test -f $@
+
+# GDS: the kit's cells and, at the cluster, the tile's GDS merged into the routed DEF
+GDS_ARGS = --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/fakeram_256x64.lef \
+	$(foreach vt,R L SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/%.gds: $(TILE)/%.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --top mxu_tile $(GDS_ARGS) > $(TILE)/$*_gds.log 2>&1 || { tail -5 $(TILE)/$*_gds.log; exit 1; }
+
+$(CLUSTER)/%.gds: $(CLUSTER)/%.def $(TILE)/$(TILE_FINAL).gds $(TILE)/final_views/mxu_tile.lef flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --top mxu_cluster $(GDS_ARGS) --lef $(TILE)/final_views/mxu_tile.lef \
+		--block-gds $(TILE)/$(TILE_FINAL).gds > $(CLUSTER)/$*_gds.log 2>&1 || { tail -5 $(CLUSTER)/$*_gds.log; exit 1; }
 
 # Tile views of the routed tile: one session for each corner
-$(TILE)/final_views/mxu_tile_%.lib: $(TILE)/8_final.odb $(TILE)/8_final.spef flow/final_views.tcl constraints/mxu_tile_views.sdc
+$(TILE)/final_views/mxu_tile_%.lib: $(TILE)/$(TILE_FINAL).odb $(TILE)/$(TILE_FINAL).spef flow/final_views.tcl \
+		constraints/mxu_tile_views.sdc
 	mkdir -p $(TILE)/final_views
-	CORNER=$* $(call layout,mxu_tile,flow/final_views.tcl,$(TILE)/final_views/$*.log)
+	CORNER=$* STAGE_INPUT=$(TILE_FINAL) $(call layout,mxu_tile,flow/final_views.tcl,$(TILE)/final_views/$*.log)
 
 $(TILE)/final_views/mxu_tile.lef: $(TILE)/final_views/mxu_tile_SS.lib
 
