@@ -13,3 +13,7 @@ cluster_route_channel rows in channel,mxu_cluster,global route failed,0.027 at p
 cluster_route_channel no channel rows,mxu_cluster,global route overflow,-0.171 at placement and -0.025 at global route,-1.086 at placement,-0.005 at global route,22000 tracks,not routed,,,,cluster_route_channel.rst
 cluster_route_channel south half,mxu_cluster,detailed placement,-0.121,-1.932,,not run,not routed,,,,cluster_route_channel.rst
 cluster_route_channel south half and registered count,mxu_cluster,detailed placement,-0.084,-0.352,,not run,not routed,,,,cluster_route_channel.rst
+tile_route first,mxu_tile,whole sign-off (electrical failed),0.064,0.000,0.006,none,0,11265,49620,4.4,tile_route.rst
+tile_route ports buffered,mxu_tile,whole sign-off (unread input failed),0.051,0.000,0.011,none,0,11252,49616,4.4,tile_route.rst
+tile_route buffers at pins,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,11254,49626,4.5,tile_route.rst
+cluster_route_detail_trial,mxu_cluster,detailed route stopped at 259 violations,-0.023 at global route,-0.023,0.015 at global route,0.7% of die over 100%,259,,,,cluster_route_detail_trial.rst

@@ -8,15 +8,15 @@ mxu_tile,bench_int8_macs_per_cycle,64
 mxu_tile,bench_mbist_cycles,2806
 mxu_tile,bench_steady_from_ns,3797.3
 mxu_tile,bench_steady_to_ns,6074.7
-mxu_tile,cell_area_um2,7674.21
+mxu_tile,cell_area_um2,7676.62
 mxu_tile,core_area_um2,19947.9
 mxu_tile,die_area_um2,20562.7
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,8
-mxu_tile,hold_slack_ns,0.01071
+mxu_tile,hold_slack_ns,0.0098
 mxu_tile,period_ns,1.111
-mxu_tile,power_mw,26.472
-mxu_tile,setup_slack_ns,0.051357
+mxu_tile,power_mw,26.4523
+mxu_tile,setup_slack_ns,0.061598
 mxu_tile,synth_cells,45246
 mxu_tile,timed_endpoints,78246
-mxu_tile,wire_length_um,321524
+mxu_tile,wire_length_um,321593

@@ -66,56 +66,97 @@ a first cluster route it stopped the stage on four ports (``ld_valid``, ``preset
 Results
 -------
 
+The second column is the first run with ports buffered, the third the layout of the
+present scripts, whose port buffers stand at their pins and whose routing stage makes
+no design repair on global routes.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first run
      - ports buffered
+     - buffers at the pins
    * - setup WNS at SS, global routes
      - +49.4 ps
      - +32.6 ps
+     - +44.8 ps
    * - global-route overflow
      - none (27% of tracks used)
-     - none (27% of tracks used)
+     - none
+     - none
    * - router violations
+     - 0
      - 0
      - 0
    * - setup WNS at SS, extracted
      - +49.0 ps
      - +41.6 ps
+     - +42.5 ps
    * - hold WNS at FF, extracted
      - +7.6 ps
      - +10.9 ps
+     - +10.6 ps
    * - sign-off setup slack
      - +63.8 ps
      - +51.4 ps
+     - +61.6 ps
    * - sign-off hold slack
      - +6.2 ps
      - +10.7 ps
+     - +9.8 ps
    * - cell area
      - 11,265 um2
      - 11,252 um2
+     - 11,254 um2
    * - sign-off electrical
      - 9 ports unbuffered
      - pass
+     - pass
+   * - verdict
+     - FAIL
+     - FAIL (unread input)
+     - PASS
 
-Sign-off of the routed tile passed placement, equiv, lvs, grid, crossings, macros,
-parasitics, slack, corners, routing, power, gatesim, drc, ir, exceptions, constrained,
-clocks and sdc. Its power was 26.5 mW and its static drop 0.29% (limit 0.6%). In the
-first run the remaining failures were not in the layout: branch coverage (79.9%, at
-least 90) and mutants (56.7%, at least 85), because the tile's bench description ran
-only the workload, and an unread input (``job_entries[6]``). With every bench run in
-the tile's description, the second run passed coverage and mutants too, and failed
-only the unread input, which is now listed under ``[[allow]]`` with its reason (the
-scale pointers count entries modulo 64). No whole run has been made since that entry;
-``runs/signoff.csv`` holds the second run's recorded figures.
+The last run gave ``SIGNOFF PASS mxu_tile: 27 passed`` and its figures stand in
+``runs/signoff.csv``. The tile drew 26.5 mW with a static drop of 0.29% (limit 0.6%),
+its clock skew was 21 ps and its clock slew 47 ps. The worst setup path runs in the
+lane adder, as at placement:
 
-The tile's clock arrives at its registers 168 ps after the clock pin at SS (98 ps at
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_lane.u_align.g_group[1].g_narrow.term_q[3]$_DFF_P_
+   Endpoint: g_lane[0].u_lane.u_adder.s5_sum[11]$_DFF_P_
+                                           0.0616   slack (MET)
+
+The worst hold path is an activation input into its landing flop (``act_data[4]`` to
+``act_data_q[4]``, +9.8 ps at FF). In the first run, branch coverage, mutants and an
+unread input (``job_entries[6]``) failed outside the layout. The bench description
+and an ``[[allow]]`` entry (the scale pointers count entries modulo 64) cleared them
+before the last run.
+
+The tile's clock arrives at its registers 167 ps after the clock pin at SS (98 ps at
 FF), which is the insertion delay that the routed views give the cluster.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) was run once on the signed-off tile to prove it, on
+sign-off's parasitics. It found no setup miss and padded hold to its 15 ps margin:
+
+.. code-block:: text
+
+   eco: timing on sign-off's parasitics
+   [INFO RSZ-0032] Inserted 932 hold buffers.
+   eco: 1869 nets changed
+   eco: 0 violations after detailed routing
+
+Setup fell from +61.1 to +44.6 ps and hold rose from +10.9 to +16.1 ps, on the
+stage's own extraction, in 23 s. The tile meets its hold margin at sign-off without
+it, so the hand-off stays at ``8_final`` and the ECO result was not signed off.
 
 Not run
 -------
 
-The tile's hold inside the cluster (flat timing) was not checked, and no ECO was
-needed.
+The tile's hold inside the cluster (flat timing) was not checked, because the cluster
+is not routed.
