@@ -15,18 +15,18 @@ south edge, the lanes above them and every pin on the north edge.
 
 ## Targets and results
 
-The design is **not signed off**. The tile is routed and has a full sign-off run;
-the cluster is placed but not routed. The figures below come from the runs named
+The design is **not signed off**. The tile is routed and its whole sign-off run
+gives SIGNOFF PASS; the cluster is placed but not routed. The figures below come from the runs named
 in the last column, each recorded in `runs/` with its commit: the bench figures
 from CI at commit `d8719ed`, placement and the own checks from commit `68b45bc`,
-and the tile's route and sign-off from the stage scripts of commit `4ffcf66`.
+and the tile's route and sign-off from the stage scripts of commit `a2a2b99`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
 | MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles (upper bound, polled) | bench `mbist` |
-| tile setup at SS, 1.111 ns | slack >= 0 | +51.4 ps, sign-off, routed | `tile_route` |
-| tile hold at FF | slack >= 0 | +10.7 ps, sign-off, routed | `tile_route` |
+| tile setup at SS, 1.111 ns | slack >= 0 | +61.6 ps, sign-off, routed | `tile_route` |
+| tile hold at FF | slack >= 0 | +9.8 ps, sign-off, routed | `tile_route` |
 | cluster setup at SS, placed | within 5% of the period | +27.2 ps | `cluster_route_channel` |
 | cluster routing | no overflow | global route fails in the south vertical channel | `cluster_route_channel` |
 | SLVT share | at most 32% of cells | tile 3.8%, top 3.7% (placed) | `clean_build` |
@@ -50,7 +50,8 @@ Closed:
   scan flop swap, chains stitched in placement order with lockup latches, and
   placement of both levels with setup met.
 - The tile through clock tree, routing, fill and GDS, with its LEF and a Liberty
-  view for each corner, and a full sign-off run.
+  view for each corner, signed off by a whole run of the sign-off command
+  (SIGNOFF PASS).
 
 Open:
 
@@ -59,8 +60,6 @@ Open:
   routing stalled in the horizontal channel beside the pass-through bus
   (`runs/cluster_route_detail_trial.rst`). The cluster has no routed database,
   GDS or sign-off run yet.
-- The tile's last whole sign-off run failed only on its unread scale-count bit,
-  which is now allowed with its reason; no whole run has been made since.
 - The own checks on final netlists: scan shift, four-state reset, flat timing
   and the IDCODE and MBIST runs on the final netlist have run only on the placed
   netlists and on RTL.
