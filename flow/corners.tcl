@@ -31,7 +31,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use_cells
 
-# Routing layers of each level
+# Set the routing layers of each level
 if {$level eq "mxu_tile"} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.3
@@ -40,6 +40,7 @@ if {$level eq "mxu_tile"} {
     set_global_routing_layer_adjustment M2-M7 0.3
 }
 
+# Take the router's own settings
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
@@ -55,8 +56,8 @@ proc time_built_tree {args} {
     {*}$args
 }
 
-# Ports that meet logic with no buffer or inverter between: inputs with any other load, and outputs
-# with any other driver
+# Find the ports that meet logic with no buffer or inverter between: inputs with any other load, and
+# outputs with any other driver
 proc is_buffer {cell} {
     foreach pattern {BUF* INV* CKINV* HB*} {
         if {[string match $pattern [get_property $cell ref_name]]} {

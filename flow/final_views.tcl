@@ -5,6 +5,7 @@ source flow/kit.tcl
 set build build/flow/mxu_tile
 set corner $::env(CORNER)
 
+# Read one corner and the tile's last stage
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
@@ -18,6 +19,7 @@ set_propagated_clock [all_clocks]
 read_spef $build/$::env(STAGE_INPUT).spef
 report_clock_latency -clock clk -digits 1
 
+# Write the timing model, and the abstract once
 write_timing_model -library_name mxu_tile_$corner $build/final_views/mxu_tile_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/final_views/mxu_tile.lef

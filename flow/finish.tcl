@@ -3,7 +3,8 @@
 source flow/corners.tcl
 
 # Fill the rows
-# Plain fillers of each threshold voltage only, because decap cells placed after routing can break spacing to the wires.
+# Plain fillers of each threshold voltage only, because decap cells placed after routing can break
+# spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
