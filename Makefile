@@ -51,7 +51,8 @@ build/flow/%/4_scan.odb: build/flow/%/3_power.odb flow/scan_swap.tcl flow/load.t
 	STAGE_INPUT=3_power.odb $(call layout,$*,flow/scan_swap.tcl,build/flow/$*/4_scan.log)
 
 # Placement, scan stitching and repair
-build/flow/%/5_place.odb: build/flow/%/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/load.tcl constraints/%_flow.sdc
+build/flow/%/5_place.odb: build/flow/%/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/long_links.tcl flow/load.tcl \
+		constraints/%_flow.sdc
 	STAGE_INPUT=4_scan.odb $(call layout,$*,flow/place.tcl,build/flow/$*/5_place.log)
 	$(call layout_log_check,build/flow/$*/5_place.log)
 	$(PYTHON) scripts/cell_report.py build/flow/$*/5_place.v --max-slvt 32 | tee build/flow/$*/place_report.txt
@@ -115,6 +116,8 @@ signoff: tile-final cluster-final
 	@failed=""; \
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) || failed="$$failed mxu_tile"; \
 	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) || failed="$$failed mxu_cluster"; \
-	$(MAKE) --no-print-directory own-checks SCRIPTS_STAGE=8_final TILE_VIEWS=$(TILE)/final_views || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks SCRIPTS_STAGE=$(TILE_FINAL) TILE_VIEWS=$(TILE)/final_views \
+		CLUSTER_NETLIST=$(CLUSTER)/$(CLUSTER_FINAL).v CLUSTER_DB=$(CLUSTER)/$(CLUSTER_FINAL).odb \
+		CLUSTER_DEF=$(CLUSTER)/$(CLUSTER_FINAL).def || failed="$$failed own-checks"; \
 	echo "signoff failed:$${failed:- none}"; \
 	test -z "$$failed"

@@ -37,10 +37,62 @@ proc net_pins {} {
     return $pins
 }
 
+# A repeater half way along each of the cluster's spans between its bands (flow/long_links.tcl) whose far
+# end comes within margin of the slew limit. Side by side on M7, the extracted spans carry up to 0.24 fF/um,
+# and about 350 um of them pass the limit where their neighbours are close. The repeater stands over the
+# horizontal channel, the one place with rows between the bands. Both halves keep out of repair.
+proc repeat_spans {buffer_cell limit margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set south_top ""
+    set north_bottom ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mxu_tile"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+        } else {
+            set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+        }
+    }
+    if {$south_top eq "" || $north_bottom eq ""} {
+        error "eco: no tiles to find the horizontal channel between"
+    }
+    set y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+    set count 0
+    set worst_before 0
+    foreach net [get_nets -quiet long_link_net_*] {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set slew [expr {max([get_property $loads slew_max_rise], [get_property $loads slew_max_fall])}]
+        set worst_before [expr {max($worst_before, $slew)}]
+        if {$slew < $limit - $margin} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x
+        unset_dont_touch $net
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $dbu}] $y] \
+            -buffer_name span_repeater_$count -net_name span_repeater_net_$count
+        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == output"]]
+        set_dont_touch $net
+        set_dont_touch [get_nets -of_objects $loads]
+        incr count
+    }
+    puts [format "eco: %d spans got a repeater over the horizontal channel (worst far-end slew %.1f ps, limit %.1f less %.1f)" \
+        $count $worst_before $limit $margin]
+}
+
 # Repair timing with the fill taken out
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+if {$level eq "mxu_cluster"} {
+    repeat_spans BUFx12f_ASAP7_75t_R 320 40
+}
 repair_timing -setup -setup_margin 5
 buffer_ports_directly eco
 repair_timing -hold -hold_margin 15

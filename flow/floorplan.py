@@ -24,11 +24,15 @@ SRAM_GAP = 18.0
 
 # Cluster
 CHANNEL = 8.64
+CHANNEL_H = 9.72
 STRIP = 10.8
 NORTH_BAND = 51.3
 SOUTH_BAND = 30.24
 PASS_MARGIN = 0.54
 SCAN_FLOP_WIDTH = 1.35
+# The cluster's M5 straps (VDD and VSS, 0.12 um wide, 0.072 um apart, from 0.3 um every 5.4 um) reach the
+# die's edge, where the pins stand: pin tracks keep 0.048 um of extra room from them
+STRAPS_M5 = (0.3 - 0.06, 0.312 + 0.12, 5.4)
 
 
 def log(text):
@@ -113,6 +117,37 @@ class Floorplan:
         ]
         log(f"region {name}: {len(members)} cells of {area:.0f} um2 in {(x2 - x1) * (y2 - y1):.0f} um2")
 
+    def fence(self, block, name, boxes, members):
+        """Keeps the listed cells inside the boxes (um); other cells may enter them."""
+        if not members:
+            sys.exit(f"floorplan: region {name} has no cells")
+        area = sum(master_area(block, inst.getMaster()) for inst in members)
+        box_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+        self.commands += [
+            f"set region [odb::dbRegion_create [ord::get_db_block] {name}]",
+            "$region setRegionType INCLUSIVE",
+        ]
+        for x1, y1, x2, y2 in boxes:
+            self.commands.append(
+                f"odb::dbBox_create $region {round(x1 * 1000)} {round(y1 * 1000)} {round(x2 * 1000)} {round(y2 * 1000)}")
+        self.commands.append(f"set group [odb::dbGroup_create $region {name}]")
+        self.commands.append("foreach name {")
+        self.commands += [f"    {{{inst.getName()}}}" for inst in sorted(members, key=lambda inst: inst.getName())]
+        self.commands += ["} {", "    $group addInst [[ord::get_db_block] findInst $name]", "}"]
+        log(f"region {name}: {len(members)} cells of {area:.0f} um2 in {box_area:.0f} um2")
+
+    def blockage(self, box, layers=()):
+        """Keeps every cell out of the box (um): its rows and their taps go, and placement may not enter it.
+        Signal wires keep off the given layers there too."""
+        x1, y1, x2, y2 = (round(value * 1000) for value in box)
+        self.cells.append(f"clear_rows {x1} {y1} {x2} {y2}")
+        self.cells.append(f"odb::dbBlockage_create [ord::get_db_block] {x1} {y1} {x2} {y2}")
+        for layer in layers:
+            self.cells.append(f"odb::dbObstruction_create [ord::get_db_block] "
+                              f"[[ord::get_db_tech] findLayer {layer}] {x1} {y1} {x2} {y2}")
+        log(f"no cells in {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}"
+            + (f", no signal wires on {', '.join(layers)}" if layers else ""))
+
     def fixed_cell(self, inst, x, y):
         """Fixes a cell in the row at y, turned as that row is."""
         row = math.floor(y / ROW_HEIGHT + 1e-6)
@@ -120,8 +155,9 @@ class Floorplan:
         x, y = snap(x, SITE_WIDTH), round(row * ROW_HEIGHT, 4)
         self.cells.append(f"place_inst -name {{{inst.getName()}}} -location {{{x} {y}}} -orientation {orientation} -status FIRM")
 
-    def pins(self, names, edge, start, end, die):
-        """Spread the pins in order along one edge, between start and end (um along the edge)."""
+    def pins(self, names, edge, start, end, die, keep_out=None):
+        """Spread the pins in order along one edge, between start and end (um along the edge). keep_out
+        (offset, width, pitch) gives strips along the edge, repeating, that no pin track may fall into."""
         names = [name for name in names if name not in self.placed_pins]
         if not names:
             return
@@ -131,9 +167,17 @@ class Floorplan:
         if step < 2 * pitch:
             sys.exit(f"floorplan: {len(names)} pins do not fit {end - start:.1f} um of the {edge} edge")
         width, height = die
+        last = None
         for number, name in enumerate(names):
-            along = offset + pitch * round((start + step * (number + 0.5) - offset) / pitch)
-            along = round(along, 4)
+            track = round((start + step * (number + 0.5) - offset) / pitch)
+            if last is not None:
+                track = max(track, last + 1)
+            while keep_out and (offset + pitch * track - keep_out[0]) % keep_out[2] < keep_out[1]:
+                track += 1
+            last = track
+            along = round(offset + pitch * track, 4)
+            if along > end + pitch:
+                sys.exit(f"floorplan: the pins on the {edge} edge run past {end:.1f} um")
             if edge == "north":
                 location, size = (along, height), (0.024, 0.192)
             elif edge == "south":
@@ -153,6 +197,46 @@ def write(path, lines):
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
     log(f"wrote {path}")
+
+
+def is_flop(inst):
+    return inst.getMaster().getName().startswith("DFF")
+
+
+def is_buffer(inst):
+    return re.match(r"(INV|BUF)", inst.getMaster().getName()) is not None
+
+
+def link_flops(tile):
+    """The flops that drive a tile's inputs or take its outputs, and the inverters or buffers (two at most)
+    between them and the tile."""
+    found = set()
+
+    def walk(inst, upstream, depth):
+        if is_flop(inst):
+            found.add(inst)
+        elif is_buffer(inst) and depth < 2:
+            found.add(inst)
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or iterm.isInputSignal() != upstream:
+                    continue
+                for other in net.getITerms():
+                    if (other.isOutputSignal() if upstream else other.isInputSignal()):
+                        walk(other.getInst(), upstream, depth + 1)
+
+    for iterm in tile.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() == "clk":
+            continue
+        for other in net.getITerms():
+            if other.getInst() == tile or other.getInst().getMaster().isBlock():
+                continue
+            if iterm.isInputSignal() and other.isOutputSignal():
+                walk(other.getInst(), True, 0)
+            elif iterm.isOutputSignal() and other.isInputSignal():
+                walk(other.getInst(), False, 0)
+    return found
 
 
 def tile(block):
@@ -225,7 +309,7 @@ def cluster(block):
 
     # Outline: bands north and south, strips west and east, a 2 x 2 tile array between
     width = snap(2 * STRIP + 2 * tile_width + CHANNEL, SITE_WIDTH)
-    height = snap(SOUTH_BAND + 2 * tile_height + CHANNEL + NORTH_BAND, ROW_HEIGHT)
+    height = snap(SOUTH_BAND + 2 * tile_height + CHANNEL_H + NORTH_BAND, ROW_HEIGHT)
     log(f"tiles {tile_width} x {tile_height} um, die {width} x {height} um")
     outline = [f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width} {height}}} -core_area {{0 0 {width} {height}}}"]
     plan = Floorplan()
@@ -234,13 +318,15 @@ def cluster(block):
     west = STRIP
     east = STRIP + tile_width + CHANNEL
     south = SOUTH_BAND
-    north = SOUTH_BAND + tile_height + CHANNEL
+    north = SOUTH_BAND + tile_height + CHANNEL_H
     places = [(west, north, "R0"), (east, north, "R0"), (west, south, "MX"), (east, south, "MX")]
     for inst, (x, y, orientation) in zip(tiles, places):
         plan.macro(inst, x, y, orientation)
 
-    # Top SRAMs in the north band: activation buffers west of the centre, result buffers east,
-    # each pair facing across a pin channel
+    # Top SRAMs at the ends of the north band: activation buffers at the west end, below the load pins,
+    # result buffers at the east end, below the result pins, each pair facing across a pin channel. The
+    # SRAMs block M1 to M4 and take most of the band's height, so the middle of the band is kept free of
+    # them for the wires that run along it between the west and the east tiles.
     activation = [inst for inst in srams if re.search(r"act", inst.getName())]
     results = [inst for inst in srams if inst not in activation]
     sram_width = microns(block, srams[0].getMaster().getWidth())
@@ -248,28 +334,73 @@ def cluster(block):
     y = north + tile_height + (NORTH_BAND - sram_height) / 2
     centre = width / 2
     pair = 2 * sram_width + SRAM_CHANNEL
-    x = centre - CHANNEL - pair
-    plan.macro(activation[0], x, y, "MY")
-    plan.macro(activation[1], x + sram_width + SRAM_CHANNEL, y, "R0")
-    x = centre + CHANNEL
+    plan.macro(activation[0], 0, y, "MY")
+    plan.macro(activation[1], sram_width + SRAM_CHANNEL, y, "R0")
+    x = width - pair
     plan.macro(results[0], x, y, "MY")
     plan.macro(results[1], x + sram_width + SRAM_CHANNEL, y, "R0")
 
     # Registers, TAP, MBIST controller and reset logic in the middle of the south band, beside the APB
-    # and JTAG pins. The legalizer keeps every other cell out of a region, so the rest of the band stays
-    # free for the south tiles' link registers, and the units that serve both bands get no region and
-    # follow their pins and macros.
-    plan.region(block, "south_units", (width / 2 - 30, 0, width / 2 + 30, SOUTH_BAND), r"(u_regs|u_tap|u_mbist|u_rst)\.")
+    # and JTAG pins; the south tiles' link flops in the rest of the south band, beside their pins; the
+    # units of the north band and the north tiles' link flops in the north band. A flop that serves tiles
+    # of both rows joins no region. The links between the bands then run on M7 over the tiles, and no
+    # logic is pulled into the channels between them.
+    south_units = r"(u_regs|u_tap|u_mbist|u_rst)\."
+    south_links = link_flops(tiles[2]) | link_flops(tiles[3])
+    north_links = link_flops(tiles[0]) | link_flops(tiles[1])
+    both = south_links & north_links
+    south_links = {inst for inst in south_links - both if not re.match(south_units, inst.getName())}
+    north_units = {inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+                   and re.match(r"(u_load|u_seq|u_drain|u_act_buf)\.", inst.getName())}
+    north_members = (north_units | north_links) - both - south_links
+    north_members = {inst for inst in north_members if not re.match(south_units, inst.getName())}
+    log(f"{len(both)} link flops serve tiles of both rows and join no region")
+
+    # Cells of no unit (mostly inverters between units) join the band of the cells that drive them
+    band = {inst: "north" for inst in north_members}
+    band.update({inst: "south" for inst in south_links})
+    unit_members = {inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+                    and re.match(south_units, inst.getName())}
+    band.update({inst: "units" for inst in unit_members})
+    free = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst not in band
+            and inst not in both and not inst.getName().startswith("u_passthru.")]
+    for _ in range(4):
+        for inst in free:
+            if inst in band:
+                continue
+            votes = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or not iterm.isInputSignal() or net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                votes += [band[other.getInst()] for other in net.getITerms()
+                          if other.isOutputSignal() and other.getInst() in band]
+            if votes:
+                band[inst] = max(("north", "south", "units"), key=votes.count)
+    joined = [inst for inst in free if inst in band]
+    north_members |= {inst for inst in joined if band[inst] == "north"}
+    south_links |= {inst for inst in joined if band[inst] == "south"}
+    unit_members |= {inst for inst in joined if band[inst] == "units"}
+    log(f"{len(joined)} cells of no unit join the band of their drivers, {len(free) - len(joined)} stay free")
+    plan.fence(block, "south_units", [(width / 2 - 30, 0, width / 2 + 30, SOUTH_BAND)], unit_members)
+    plan.fence(block, "south_links", [(0, 0, width / 2 - 30, SOUTH_BAND), (width / 2 + 30, 0, width, SOUTH_BAND)],
+               south_links)
+    plan.fence(block, "north_band", [(0, north + tile_height, width, height)], north_members)
+
+    # No cells in the vertical channel between the tiles, and no signal wires below M7: the links between
+    # the bands cross it on M7, as they cross the tiles, and not on the thin M3 and M5 that the router would
+    # otherwise take there, which left their far ends past the slew limit
+    plan.blockage((west + tile_width, south, east, north + tile_height), ("M2", "M3", "M4", "M5", "M6"))
 
     die = (width, height)
 
     # North edge: clock and reset at the centre, load stream to the west, result stream to the east
-    plan.pins(ports(block, r"clk|rst_n"), "north", centre - 2.0, centre + 2.0, die)
-    plan.pins(ports(block, r"ld_.*"), "north", STRIP, centre - 4.0, die)
-    plan.pins(ports(block, r"res_.*"), "north", centre + 4.0, width - STRIP, die)
+    plan.pins(ports(block, r"clk|rst_n"), "north", centre - 2.0, centre + 2.0, die, STRAPS_M5)
+    plan.pins(ports(block, r"ld_.*"), "north", STRIP, centre - 4.0, die, STRAPS_M5)
+    plan.pins(ports(block, r"res_.*"), "north", centre + 4.0, width - STRIP, die, STRAPS_M5)
 
     # West and east edges: the pass-through bus, centred on the horizontal channel
-    channel_middle = south + tile_height + CHANNEL / 2
+    channel_middle = south + tile_height + CHANNEL_H / 2
     span = 120.0
     plan.pins(ports(block, r"pt_in_.*"), "west", channel_middle - span / 2, channel_middle + span / 2, die)
     plan.pins(ports(block, r"pt_out_.*"), "east", channel_middle - span / 2, channel_middle + span / 2, die)
@@ -288,9 +419,9 @@ def cluster(block):
     log(f"{fixed} pass-through flops fixed beside their pins")
 
     # South edge: APB to the west, JTAG in the middle, scan to the east
-    plan.pins(ports(block, r"pclk|presetn|apb_.*"), "south", STRIP, centre - 10.0, die)
-    plan.pins(ports(block, r"tck|trst_n|jtag_.*"), "south", centre - 8.0, centre + 8.0, die)
-    plan.pins(ports(block, r"scan_.*"), "south", centre + 10.0, width - STRIP, die)
+    plan.pins(ports(block, r"pclk|presetn|apb_.*"), "south", STRIP, centre - 10.0, die, STRAPS_M5)
+    plan.pins(ports(block, r"tck|trst_n|jtag_.*"), "south", centre - 8.0, centre + 8.0, die, STRAPS_M5)
+    plan.pins(ports(block, r"scan_.*"), "south", centre + 10.0, width - STRIP, die, STRAPS_M5)
     missing = [term.getName() for term in block.getBTerms() if term.getName() not in plan.placed_pins]
     if missing:
         sys.exit(f"floorplan: ports without a place: {missing[:8]}")

@@ -34,6 +34,29 @@ source $build/placement.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 3.3 -halo_width_y 2
 
+# Removes the rows that lie wholly inside a box (database units), and the taps on them
+proc clear_rows {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            odb::dbRow_destroy $row
+            incr rows
+        }
+    }
+    set taps 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R" && [$box xMin] >= $x1 && [$box xMax] <= $x2
+                && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            odb::dbInst_destroy $inst
+            incr taps
+        }
+    }
+    puts "floorplan: $rows rows and $taps taps removed from ($x1 $y1) ($x2 $y2)"
+}
+
 # Cells that the generator fixes, after the rows are cut: a fixed cell already in a row keeps tapcell
 # from cutting that row around the macros
 source $build/cells.tcl

@@ -19,6 +19,11 @@ source $platform/setRC.tcl
 # the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The cluster's long wires run east to west on M4 and north to south on M7 over the tiles: estimate its
+# wires on those layers. The platform's average layer has three times M7's resistance.
+if {$level eq "mxu_cluster"} {
+    set_wire_rc -signal -layers {M4 M7}
+}
 set_dont_use $dont_use_cells
 
 if {[info exists ::env(LAYOUT_HOOKS)]} {

@@ -17,8 +17,30 @@ if {$level eq "mxu_tile"} {
 global_placement -density 0.68 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
+# Links between the cluster's bands: one strong buffer at the driver, the span on M7 over the tiles
+if {$level eq "mxu_cluster"} {
+    source flow/long_links.tcl
+    drive_long_links BUFx12f_ASAP7_75t_R 150 100 1
+}
+
 # Timing-driven placement from there, with the chains in place
 global_placement -incremental -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
+
+# Span buffers straight across from their far loads
+if {$level eq "mxu_cluster"} {
+    align_long_links
+}
+
+# The regions have put every cell into its band. They go before repair: the legalizer keeps every cell
+# that joins no region out of them, so repair's new cells could otherwise stand only in the strips and
+# channels, far from their nets.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Buffer the ports and long nets, scan enable among them, then repair setup
 estimate_parasitics -placement

@@ -5,13 +5,14 @@ FINAL_VIEWS = $(TILE)/final_views/mxu_tile.lef $(TILE)/final_views/mxu_tile_SS.l
 KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-# The tile's last stage, 9_eco where the tile needed an ECO
+# Each level's last stage: 9_eco where the level needs an ECO on the routed layout
 TILE_FINAL ?= 8_final
+CLUSTER_FINAL ?= 9_eco
 
 .PHONY: tile-final cluster-final final-views final-pictures
 
 tile-final: $(TILE)/$(TILE_FINAL).gds $(FINAL_VIEWS)
-cluster-final: $(CLUSTER)/8_final.gds
+cluster-final: $(CLUSTER)/$(CLUSTER_FINAL).gds
 final-views: $(FINAL_VIEWS)
 
 # Clock tree, with setup and hold repaired on the built tree
@@ -60,8 +61,12 @@ $(TILE)/final_views/mxu_tile_%.lib: $(TILE)/$(TILE_FINAL).odb $(TILE)/$(TILE_FIN
 $(TILE)/final_views/mxu_tile.lef: $(TILE)/final_views/mxu_tile_SS.lib
 
 # Pictures of both routed levels
-final-pictures: $(TILE)/8_final.png $(CLUSTER)/8_final.png
+final-pictures: $(TILE)/$(TILE_FINAL).png $(CLUSTER)/$(CLUSTER_FINAL).png
 
-build/flow/%/8_final.png: build/flow/%/8_final.def scripts/layout_picture.tcl
-	LEVEL=$* STAGE=8_final QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
-		< /dev/null > build/flow/$*/8_final.picture.log 2>&1
+$(TILE)/$(TILE_FINAL).png: $(TILE)/$(TILE_FINAL).def scripts/layout_picture.tcl
+	LEVEL=mxu_tile STAGE=$(TILE_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		< /dev/null > $(TILE)/$(TILE_FINAL).picture.log 2>&1
+
+$(CLUSTER)/$(CLUSTER_FINAL).png: $(CLUSTER)/$(CLUSTER_FINAL).def scripts/layout_picture.tcl
+	LEVEL=mxu_cluster STAGE=$(CLUSTER_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		< /dev/null > $(CLUSTER)/$(CLUSTER_FINAL).picture.log 2>&1

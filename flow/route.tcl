@@ -2,6 +2,16 @@
 
 source flow/corners.tcl
 
+# The cluster's spans between its bands on M7 alone (flow/long_links.tcl); the setting is not kept in
+# the database
+if {$level eq "mxu_cluster"} {
+    set spans [get_nets -quiet long_link_net_*]
+    foreach net $spans {
+        set_net_routing -layers M7 $net
+    }
+    puts "route: [llength $spans] spans between the bands on M7"
+}
+
 # Route globally and read the congestion
 global_route -congestion_report_file $reports/7_congestion.rpt -verbose
 time_built_tree estimate_parasitics -global_routing

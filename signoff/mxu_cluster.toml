@@ -8,8 +8,8 @@ tile_views = "build/flow/mxu_tile/final_views"
 
 [files]
 synth = "build/flow/mxu_cluster/1_synth.v"
-def = "build/flow/mxu_cluster/8_final.def"
-gds = "build/flow/mxu_cluster/8_final.gds"
+def = "build/flow/mxu_cluster/9_eco.def"
+gds = "build/flow/mxu_cluster/9_eco.gds"
 
 [[mode]]
 name = "func"
