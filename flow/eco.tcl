@@ -39,8 +39,10 @@ proc net_pins {} {
 
 # A repeater half way along each of the cluster's spans between its bands (flow/long_links.tcl) whose far
 # end comes within margin of the slew limit. Side by side on M7, the extracted spans carry up to 0.24 fF/um,
-# and about 350 um of them pass the limit where their neighbours are close. The repeater stands over the
+# and about 350 um of them pass the limit where their neighbours are close. Routing the repeaters moves
+# other spans: with a margin of 40 ps, four that had 280 ps before came out at up to 357 ps. The repeater stands over the
 # horizontal channel, the one place with rows between the bands. Both halves keep out of repair.
+set span_repeaters 0
 proc repeat_spans {buffer_cell limit margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -63,7 +65,7 @@ proc repeat_spans {buffer_cell limit margin} {
     set y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
     set count 0
     set worst_before 0
-    foreach net [get_nets -quiet long_link_net_*] {
+    foreach net [span_nets] {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads] != 1} {
             continue
@@ -73,11 +75,18 @@ proc repeat_spans {buffer_cell limit margin} {
         if {$slew < $limit - $margin} {
             continue
         }
-        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x
+        # A span's repeater goes over the channel; a second half gets its own half way along it
+        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x load_y
+        set at $y
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[string match "span_repeater_*" [get_full_name [get_cells -of_objects $driver]]]} {
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+            set at [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+        }
         unset_dont_touch $net
-        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $dbu}] $y] \
-            -buffer_name span_repeater_$count -net_name span_repeater_net_$count
-        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $loads] -filter "direction == output"]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $dbu}] $at] \
+            -buffer_name span_repeater_$::span_repeaters -net_name span_repeater_net_$::span_repeaters
+        incr ::span_repeaters
         set_dont_touch $net
         set_dont_touch [get_nets -of_objects $loads]
         incr count
@@ -86,37 +95,85 @@ proc repeat_spans {buffer_cell limit margin} {
         $count $worst_before $limit $margin]
 }
 
-# Repair timing with the fill taken out
+# The spans: nets driven by the span buffers of flow/long_links.tcl, whatever repair has named them since,
+# and the second halves behind their repeaters
+proc span_nets {} {
+    set nets {}
+    foreach cell [concat [get_cells -quiet long_link_*] [get_cells -quiet span_repeater_*]] {
+        if {[regexp {^(long_link|span_repeater)_[0-9]+$} [get_full_name $cell]]} {
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    return $nets
+}
+
+# Takes the wires off every net whose pins changed or moved since the note, and routes them again
+# The router keeps a net's old wires otherwise, and these no longer reach the moved pins.
+proc route_changed {before round} {
+    set block [ord::get_db_block]
+    set changed 0
+    dict for {name places} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    puts "eco: round $round, $changed nets changed"
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/9_eco_drc.rpt -verbose 1
+    puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
+}
+
+# Extracts the routed layout, and times it on that
+proc extract_and_time {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/9_eco.spef
+    read_spef $::build/9_eco.spef
+}
+
+# Round 1: repair timing with the fill taken out, the spans near the slew limit repeated
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
 if {$level eq "mxu_cluster"} {
-    repeat_spans BUFx12f_ASAP7_75t_R 320 40
+    repeat_spans BUFx12f_ASAP7_75t_R 320 80
 }
 repair_timing -setup -setup_margin 5
 buffer_ports_directly eco
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
+route_changed $before 1
 
-# Take the wires off every net whose pins changed or moved
-# The router keeps a net's old wires otherwise, and these no longer reach the moved pins.
-set block [ord::get_db_block]
-set changed 0
-dict for {name places} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Further rounds at the cluster: routing the repeaters moves other spans, so each round extracts the
+# layout again and repeats the spans that have come within 20 ps of the limit, until none has
+if {$level eq "mxu_cluster"} {
+    for {set round 2} {$round <= 4} {incr round} {
+        extract_and_time
+        set near 0
+        foreach net [span_nets] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= 300} {
+                    incr near
+                }
+            }
+        }
+        puts "eco: round $round, $near spans within 20 ps of the slew limit"
+        if {$near == 0} {
+            break
+        }
+        set before [net_pins]
+        global_route -start_incremental
+        repeat_spans BUFx12f_ASAP7_75t_R 320 20
+        detailed_placement
+        check_placement -verbose
+        route_changed $before $round
     }
-    incr changed
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental
 
-# Route the changed nets and fill again
-detailed_route -output_drc $reports/9_eco_drc.rpt -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+# Fill again
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
@@ -127,11 +184,9 @@ check_power_grid -net VSS
 write_db $build/9_eco.odb
 write_def $build/9_eco.def
 write_verilog $build/9_eco.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
 
 # Time the repaired layout
-read_spef $build/9_eco.spef
+extract_and_time
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

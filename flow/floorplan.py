@@ -136,17 +136,20 @@ class Floorplan:
         self.commands += ["} {", "    $group addInst [[ord::get_db_block] findInst $name]", "}"]
         log(f"region {name}: {len(members)} cells of {area:.0f} um2 in {box_area:.0f} um2")
 
-    def blockage(self, box, layers=()):
-        """Keeps every cell out of the box (um): its rows and their taps go, and placement may not enter it.
-        Signal wires keep off the given layers there too."""
+    def blockage(self, box):
+        """Keeps every cell out of the box (um): its rows and their taps go, and placement may not enter it."""
         x1, y1, x2, y2 = (round(value * 1000) for value in box)
         self.cells.append(f"clear_rows {x1} {y1} {x2} {y2}")
         self.cells.append(f"odb::dbBlockage_create [ord::get_db_block] {x1} {y1} {x2} {y2}")
+        log(f"no cells in {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}")
+
+    def obstruction(self, box, layers):
+        """Keeps signal wires off the layers in the box (um)."""
+        x1, y1, x2, y2 = (round(value * 1000) for value in box)
         for layer in layers:
             self.cells.append(f"odb::dbObstruction_create [ord::get_db_block] "
                               f"[[ord::get_db_tech] findLayer {layer}] {x1} {y1} {x2} {y2}")
-        log(f"no cells in {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}"
-            + (f", no signal wires on {', '.join(layers)}" if layers else ""))
+        log(f"no signal wires on {', '.join(layers)} in {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}")
 
     def fixed_cell(self, inst, x, y):
         """Fixes a cell in the row at y, turned as that row is."""
@@ -387,10 +390,13 @@ def cluster(block):
                south_links)
     plan.fence(block, "north_band", [(0, north + tile_height, width, height)], north_members)
 
-    # No cells in the vertical channel between the tiles, and no signal wires below M7: the links between
-    # the bands cross it on M7, as they cross the tiles, and not on the thin M3 and M5 that the router would
-    # otherwise take there, which left their far ends past the slew limit
-    plan.blockage((west + tile_width, south, east, north + tile_height), ("M2", "M3", "M4", "M5", "M6"))
+    # No cells in the vertical channel between the tiles, and no signal wires below M7 beside the tiles:
+    # the links between the bands cross it on M7, as they cross the tiles, and not on the thin M3 and M5
+    # that the router would otherwise take there, which left their far ends past the slew limit. Where it
+    # crosses the horizontal channel, the wires along that channel keep every layer.
+    plan.blockage((west + tile_width, south, east, north + tile_height))
+    for bottom, top in ((south, south + tile_height), (north, north + tile_height)):
+        plan.obstruction((west + tile_width, bottom, east, top), ("M2", "M3", "M4", "M5", "M6"))
 
     die = (width, height)
 
