@@ -18,6 +18,7 @@ import cells  # noqa: E402
 import netlist  # noqa: E402
 
 POWER_SCALE = 1.25
+BUMP_PAD = 16.0
 SRAM_MW = 1.5
 LIMITS_PCT = {"mxu_tile": 0.75, "mxu_cluster": 2.25}
 BENCH_SCOPE = ["mxu_cluster_tb", "dut"]
@@ -233,8 +234,8 @@ def main():
             return 1
         sources[net] = out / f"bumps_{net}.vsrc"
         volts = supply if net == "VDD" else 0.0
-        # Each bump feeds the M9 strap under it across the strap's width
-        sources[net].write_text("".join(f"{x}, {y}, 1.6, {volts}\n" for x, y in points))
+        # Each bump is a pad of BUMP_PAD um, which feeds the M9 strap under it along that length
+        sources[net].write_text("".join(f"{x}, {y}, {BUMP_PAD}, {volts}\n" for x, y in points))
         print(f"ir_drop: {len(points)} {net} bumps", flush=True)
 
     # Drop of each level, the tile first for its power
