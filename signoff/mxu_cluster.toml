@@ -2,6 +2,8 @@
 
 include = "signoff/mxu_cluster.limits.toml"
 design = "design.json"
+# The cluster reads four routed tiles: every tool gets twice its time-out
+patience = 2
 
 [vars]
 tile_views = "build/flow/mxu_tile/final_views"
@@ -67,9 +69,14 @@ lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT
 # Scan flops, chains and lockup latches are added after the floorplan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
 reason = "the router's database gets scan flops after the floorplan, and chains with lockup latches after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 25 bits, so APB write data bits 31 to 25 are not stored"
 
 [[allow]]
 what = "latch"
@@ -80,21 +87,21 @@ reason = "lockup latches where a chain passes from one clock tree to another"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_bridge.request*", "u_regs.u_bridge.acknowledge*"]
-modes = ["func", "capture", "mbist"]
+modes = ["func", "mbist"]
 reason = "request and acknowledge levels of the APB bridge"
 
 # The held access and the reply stay still while the handshake level that enables their capture passes its synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_bridge.held_*", "u_regs.u_bridge.reply_*"]
-modes = ["func", "capture", "mbist"]
+modes = ["func", "mbist"]
 reason = "APB access and reply words, captured under the synchronized request and acknowledge"
 
 # TAP and MBIST controller: start level and its acknowledge, done and running through synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_start_req*", "u_mbist.start_ack*", "u_mbist.done*", "u_mbist.running*"]
-modes = ["func", "capture", "mbist"]
+modes = ["func", "mbist"]
 reason = "MBIST start handshake and status levels between tck and clk"
 
 # Fail flags are sticky and hold still once done is set; the TAP reports them with done, so a reader
@@ -102,14 +109,14 @@ reason = "MBIST start handshake and status levels between tck and clk"
 [[crossing]]
 scheme = "static"
 from = ["u_*.mbist_fail*", "tile_fail_landed*"]
-modes = ["func", "capture", "mbist"]
+modes = ["func", "mbist"]
 reason = "sticky MBIST fail flags, read through the TAP after the synchronized done"
 
 # Core and APB resets enter through two-flop synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func", "capture", "mbist"]
+modes = ["func", "mbist"]
 reason = "asynchronous resets at the cluster pins"
 
 # The TAP reset clears the TAP directly, as IEEE 1149.1 allows; tck does not run while it rises
@@ -118,12 +125,13 @@ scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous TAP reset, released with tck stopped"
 
-# While shifting, clk and pclk run in phase at 10 ns and the chains pass through the synchronizer flops
+# In capture, test mode holds the handshake outputs inactive and each clock gives one pulse, so what a
+# crossing captures is masked by the tester. Shift moves only the chains, and is not searched.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn", "u_regs.u_bridge.*", "u_tap.mbist_start_req*", "u_mbist.*", "u_*.mbist_fail*", "tile_fail_landed*"]
-modes = ["shift"]
-reason = "scan shift, in which the chains pass through the synchronizers and only the tester's data moves"
+modes = ["capture"]
+reason = "scan capture, one pulse of each clock, with the crossings' captures masked by the tester"
 
 # Bumps on M9 at 50 um pitch, VDD and VSS 25 um apart in x and y
 [power]
