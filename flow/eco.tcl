@@ -38,12 +38,13 @@ proc net_pins {} {
 }
 
 # A repeater half way along each of the cluster's spans between its bands (flow/long_links.tcl) whose far
-# end comes within margin of the slew limit. Side by side on M7, the extracted spans carry up to 0.24 fF/um,
-# and about 350 um of them pass the limit where their neighbours are close. Routing the repeaters moves
-# other spans: with a margin of 40 ps, four that had 280 ps before came out at up to 357 ps. The repeater stands over the
-# horizontal channel, the one place with rows between the bands. Both halves keep out of repair.
+# end has a slew of threshold or more. Side by side on M7, the extracted spans carry up to 0.24 fF/um, and
+# about 350 um of them pass the slew limit where their neighbours are close. This timer reads the slew at
+# the far end of such a span about 1.7 times lower than sign-off does on the same parasitics (265 against
+# 449 ps), so the threshold stands well under the limit of 320 ps. The repeater stands over the horizontal
+# channel, the one place with rows between the bands. Both halves keep out of repair.
 set span_repeaters 0
-proc repeat_spans {buffer_cell limit margin} {
+proc repeat_spans {buffer_cell threshold} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set south_top ""
@@ -72,7 +73,7 @@ proc repeat_spans {buffer_cell limit margin} {
         }
         set slew [expr {max([get_property $loads slew_max_rise], [get_property $loads slew_max_fall])}]
         set worst_before [expr {max($worst_before, $slew)}]
-        if {$slew < $limit - $margin} {
+        if {$slew < $threshold} {
             continue
         }
         # A span's repeater goes over the channel; a second half gets its own half way along it
@@ -91,8 +92,8 @@ proc repeat_spans {buffer_cell limit margin} {
         set_dont_touch [get_nets -of_objects $loads]
         incr count
     }
-    puts [format "eco: %d spans got a repeater over the horizontal channel (worst far-end slew %.1f ps, limit %.1f less %.1f)" \
-        $count $worst_before $limit $margin]
+    puts [format "eco: %d spans got a repeater (worst far-end slew %.1f ps, threshold %.1f ps)" \
+        $count $worst_before $threshold]
 }
 
 # The spans: nets driven by the span buffers of flow/long_links.tcl, whatever repair has named them since,
@@ -138,7 +139,7 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 if {$level eq "mxu_cluster"} {
-    repeat_spans BUFx12f_ASAP7_75t_R 320 80
+    repeat_spans BUFx12f_ASAP7_75t_R 150
 }
 repair_timing -setup -setup_margin 5
 buffer_ports_directly eco
@@ -148,25 +149,25 @@ check_placement -verbose
 route_changed $before 1
 
 # Further rounds at the cluster: routing the repeaters moves other spans, so each round extracts the
-# layout again and repeats the spans that have come within 20 ps of the limit, until none has
+# layout again and repeats the spans that have come to 170 ps (about 290 ps in sign-off), until none has
 if {$level eq "mxu_cluster"} {
     for {set round 2} {$round <= 4} {incr round} {
         extract_and_time
         set near 0
         foreach net [span_nets] {
             foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= 300} {
+                if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= 170} {
                     incr near
                 }
             }
         }
-        puts "eco: round $round, $near spans within 20 ps of the slew limit"
+        puts "eco: round $round, $near spans at 170 ps or more"
         if {$near == 0} {
             break
         }
         set before [net_pins]
         global_route -start_incremental
-        repeat_spans BUFx12f_ASAP7_75t_R 320 20
+        repeat_spans BUFx12f_ASAP7_75t_R 170
         detailed_placement
         check_placement -verbose
         route_changed $before $round
