@@ -2,20 +2,10 @@
 
 source flow/corners.tcl
 
-# Time the layout on sign-off's extracted wires where a sign-off run of this layout has left them
-set signoff_parasitics build/signoff/$level/parasitics
-if {[file exists $signoff_parasitics/SS.spef] && [file exists $signoff_parasitics/FF.spef]
-    && [file mtime $signoff_parasitics/SS.spef] > [file mtime $build/8_final.odb]} {
-    puts "eco: timing on sign-off's parasitics"
-    proc read_parasitics {} {
-        read_spef -corner SS $::signoff_parasitics/SS.spef
-        read_spef -corner FF $::signoff_parasitics/FF.spef
-    }
-} else {
-    puts "eco: timing on the finish stage's parasitics"
-    proc read_parasitics {} {
-        read_spef $::build/8_final.spef
-    }
+# Time the layout on the finish stage's extracted wires
+# Sign-off's own extraction of an earlier run is not read, so that a clean build gives the same layout.
+proc read_parasitics {} {
+    read_spef $::build/8_final.spef
 }
 time_built_tree read_parasitics
 report_worst_slack -max -digits 3
