@@ -68,8 +68,8 @@ lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT
 
 # Scan flops, chains and lockup latches are added after the floorplan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the router's database gets scan flops after the floorplan, and chains with lockup latches after the first placement"
 
