@@ -17,3 +17,10 @@ tile_route first,mxu_tile,whole sign-off (electrical failed),0.064,0.000,0.006,n
 tile_route ports buffered,mxu_tile,whole sign-off (unread input failed),0.051,0.000,0.011,none,0,11252,49616,4.4,tile_route.rst
 tile_route buffers at pins,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,11254,49626,4.5,tile_route.rst
 cluster_route_detail_trial,mxu_cluster,detailed route stopped at 259 violations,-0.023 at global route,-0.023,0.015 at global route,0.7% of die over 100%,259,,,,cluster_route_detail_trial.rst
+cluster_route_links regions and long links,mxu_cluster,global route overflow,0.071 at placement and 0.089 after the tree,0.000,0.015 after the tree,23972 tracks,not routed,,,,cluster_route_links.rst
+cluster_route_links SRAMs at the band ends,mxu_cluster,detailed route,0.109,0.000,0.012,5 tracks,16,,,,cluster_route_links.rst
+cluster_route_links channel obstruction,mxu_cluster,detailed route,0.092,0.000,0.011,none,0,,,,cluster_route_links.rst
+cluster_route_links ECO in rounds,mxu_cluster,ECO,0.066,0.000,0.019,28 tracks,0,89909,33378,3.5,cluster_route_links.rst
+cluster_signoff whole run,mxu_cluster,whole sign-off (failed 8 checks),0.000 (latch borrows),0.000,-0.385 in shift,28 tracks,0,119860 die,33378,3.5,cluster_signoff.rst
+cluster_signoff reruns,mxu_cluster,sign-off reruns with --only,0.000 (latch borrows),0.000,0.019,28 tracks,0,119860 die,33815,3.5,cluster_signoff.rst
+tile signoff repeated,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,11254,49626,4.5,tile_route.rst

@@ -160,3 +160,13 @@ Not run
 
 The tile's hold inside the cluster (flat timing) was not checked, because the cluster
 is not routed.
+
+Repeated run
+------------
+
+The build cache was lost between sessions, and the tile was rebuilt from a clean
+build at commit ``d2ee6f5``; its final DEF and netlist came out with the same content
+on each rebuild that session. A whole sign-off run on it again gave
+``SIGNOFF PASS mxu_tile: 28 passed`` with the same figures (setup +61.6 ps, hold
++9.8 ps, 26.45 mW), and its ``record`` check found them within 2% of
+``runs/signoff.csv``. It took 66 minutes, beside the cluster's routing runs.
