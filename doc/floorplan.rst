@@ -95,11 +95,13 @@ The four tiles form a 2 x 2 array. The outline adds a strip of 10.8 um at the we
 and east edges for the pass-through stages, a north band of 51.3 um for the four top
 SRAMs and the load, activation buffer, sequencer and drain logic, and a south band of
 30.24 um for the registers, TAP, MBIST controller, reset logic and the south tiles'
-link registers. Both channels between the tiles are 8.64 um, under the 10 um limit.
+link registers. The vertical channel between the tiles is 8.64 um and the horizontal
+one 9.72 um, both under the 10 um limit; the horizontal channel carries the
+pass-through bus and the repeaters of the links between the bands.
 
   width = 2 x 10.8 + 2 x tile width + 8.64
 
-  height = 30.24 + 2 x tile height + 8.64 + 51.3
+  height = 30.24 + 2 x tile height + 9.72 + 51.3
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +123,12 @@ link registers. Both channels between the tiles are 8.64 um, under the 10 um lim
      - MX
 
 Every tile's I/O edge faces its own band, and the tiles' SRAM rows face the
-horizontal channel. The top SRAMs sit in the north band in two facing pairs: the
-activation buffers west of the centre and the result buffers east of it, so that the
-load path runs from the west half of the north edge and the result path to its east
-half.
+horizontal channel. The top SRAMs sit at the two ends of the north band in facing
+pairs: the activation buffers at the west end, below the load pins, and the result
+buffers at the east end, below the result pins. The SRAMs block M1 to M4 over most of
+the band's height; placed in its middle, they left the wires that run along the band
+between the west and the east tiles only M6 there, and global routing overflowed by
+24,000 tracks around them (``runs/cluster_route_links.rst``).
 
 Top cells
 ~~~~~~~~~
@@ -134,12 +138,40 @@ west edge in the row of its ``pt_in_*`` pin, and each stage B flop at the east e
 the row of its ``pt_out_*`` pin. The bus then crosses the die once, from stage A to
 stage B through the horizontal channel, in one cycle with repeaters.
 
-``u_regs``, ``u_tap``, ``u_mbist`` and ``u_rst`` are held in a 60 um region in the
-middle of the south band, beside the APB and JTAG pins. The legalizer keeps every
-other cell out of a region, so the bands get no region of their own: the load,
-sequencer and drain logic has registers beside the tiles of both rows, and it follows
-its pins and macros. The rest of the south band takes the south tiles' link
-registers.
+The generator puts every other top cell into one of three regions for placement:
+
+* ``south_units``: ``u_regs``, ``u_tap``, ``u_mbist`` and ``u_rst``, in the middle
+  60 um of the south band, beside the APB and JTAG pins;
+* ``south_links``: the flops that drive the south tiles' inputs or take their outputs,
+  with the inverters between them and the tile, in the rest of the south band;
+* ``north_band``: ``u_load``, ``u_act_buf``, ``u_seq`` and ``u_drain`` and the north
+  tiles' link flops, in the north band.
+
+A cell of no unit (mostly inverters between units) joins the band of the cells that
+drive it. A flop that serves tiles of both rows joins no region. The regions are
+taken away after the last global placement: the legalizer keeps every cell that
+joins no region out of them, so the buffers that repair adds later could otherwise
+stand only in the strips and channels.
+
+The vertical channel has no rows, no cells and no signal wires below M7, so that the
+links between the bands cross it on M7 as they cross the tiles, and not on the thin
+M3 and M5 that the router otherwise takes there.
+
+Links between the bands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the scan chains are stitched, ``flow/long_links.tcl`` takes each net whose pins
+span more than 150 um north to south. Its far loads (more than 100 um from the
+driver) move behind a strong buffer that stands in the driver's band, straight across
+from the far load, so that the way along the band is an ordinary net and the span
+behind the buffer runs north to south alone. A net with more than one far load, such
+as the scan enable, first gets a buffer among its far loads, for design repair to
+build their tree from. Each span is kept from repair, whose rule on wire length would
+put repeaters back into the channels, and is routed on M7. The ECO stage then gives
+each span a repeater half way, over the horizontal channel, where the router's timer
+reads 150 ps or more at its far end, and repeats this in later rounds from 170 ps.
+The router's timer reads these slews about 1.7 times lower than sign-off, hence the
+low thresholds against the 320 ps limit.
 
 Pins
 ~~~~

@@ -16,6 +16,15 @@ significands are cut into 2-bit slices, a pool of 2-by-2-bit primitive
 multipliers forms every partial product, and a concatenate-shift tree joins
 them, so one pool serves every element width.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e63a97``, the last commit that changed ``rtl/``: both
+levels are routed from it, the cluster bench, its coverage and its mutants pass on it
+at both levels, and the routed cluster called for no change to it (the links between
+the bands were closed in the layout). A later change to the RTL needs a reason from a
+report, a review or a failing test, and is named in the commit that makes it.
+
 Number formats
 --------------
 
