@@ -104,7 +104,7 @@ Checks rerun on the fixed build, each with ``--only`` and its own output folder:
      - VDD 4.73%, VSS 2.96%, unchanged
      - the same
    * - clocks
-     - CLOCKS_RERUN
+     - 70 of 5,547 clock pins over 60 ps at TT, worst 82.8 ps, unchanged
      - the same
 
 Not rerun after the fixes: the whole run, and with it drc, lvs, ir and the rest on

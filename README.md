@@ -8,18 +8,25 @@ drain with BF16 conversion, the APB registers, a neighbor's pass-through bus
 and the test logic: full scan on 16 chains, a March C- memory BIST over all 24
 SRAMs and an IEEE 1149.1 TAP.
 
-![Routed tile](doc/mxu_tile_routed.png)
+![Routed cluster](doc/mxu_cluster_routed.png)
 
-The picture is the routed tile (run `tile_route`): the five SRAMs along the
-south edge, the lanes above them and every pin on the north edge.
+The picture is the routed cluster (run `cluster_route_links`): the four tiles in a
+2 x 2 array, the top SRAMs at the two ends of the north band, and the links between
+the bands running north to south on M7 over the tiles. `doc/mxu_tile_routed.png`
+shows the routed tile.
 
 ## Targets and results
 
 The design is **not signed off**. The tile is routed and its whole sign-off run
-gives SIGNOFF PASS; the cluster is placed but not routed. The figures below come from the runs named
-in the last column, each recorded in `runs/` with its commit: the bench figures
-from CI at commit `d8719ed`, placement and the own checks from commit `68b45bc`,
-and the tile's route and sign-off from the stage scripts of commit `a2a2b99`.
+gives SIGNOFF PASS. The cluster is routed to GDS; its first whole sign-off run gave
+SIGNOFF FAIL on eight checks, five of which were fixed after it and pass in reruns
+with `--only`. The three left (slew at two pins, the static drop and clock-pin slew)
+stand in `signoff/pending`. The figures below come from the runs named in the last
+column, each recorded in `runs/` with its commit: the bench figures from CI at commit
+`d8719ed`, the tile's route and sign-off from the stage scripts of commit `a2a2b99`
+(its sign-off run repeated on the rebuilt tile at commit `d2ee6f5`, with the same
+figures), the cluster's whole sign-off run on the layout of commit `76910b0`, and the
+cluster's reruns and own checks on the layout of commit `1056f41`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -27,15 +34,18 @@ and the tile's route and sign-off from the stage scripts of commit `a2a2b99`.
 | MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles (upper bound, polled) | bench `mbist` |
 | tile setup at SS, 1.111 ns | slack >= 0 | +61.6 ps, sign-off, routed | `tile_route` |
 | tile hold at FF | slack >= 0 | +9.8 ps, sign-off, routed | `tile_route` |
-| cluster setup at SS, placed | within 5% of the period | +27.2 ps | `cluster_route_channel` |
-| cluster routing | no overflow | global route fails in the south vertical channel | `cluster_route_channel` |
-| SLVT share | at most 32% of cells | tile 3.8%, top 3.7% (placed) | `clean_build` |
-| tile shape | near-square, 54% | 143.4 x 143.4 um, 55.4% after placement | `own_checks_placed` |
-| cluster channels | at most 10 um | 8.64 um | `own_checks_placed` |
-| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.28%, cluster VDD 2.12% and VSS 1.24% (placed, estimate) | `own_checks_placed` |
-| sign-off drop at the workload's power | tile 0.6% | 0.29% | `tile_route` |
-| scan chains | 16, within 2% of the longest | 2,699 to 2,701 flops (0.07%), shifted on the placed netlist | `own_checks_placed` |
-| cells | about 26,000 a tile, 14,000 in the top | 45,251 a tile, 17,234 in the top, at synthesis | `synthesis` |
+| cluster setup and hold, every mode and corner | slack >= 0 | met (sign-off rerun; hold +19.1 ps) | `cluster_signoff` |
+| cluster slew limit | 320 ps | 2 pins over at SS, 340 and 334 ps | `cluster_signoff` |
+| cluster clock-pin slew at TT | 60 ps | 70 of 5,547 pins over, worst 82.8 ps | `cluster_signoff` |
+| cluster routing | no overflow, no violation | 28 tracks of global overflow, no detailed-routing violation | `cluster_route_links` |
+| SLVT share | at most 32% of cells | 4.4% of 232,319 cells (tile 4.5%, top 3.5%) | `own_checks_final` |
+| tile shape | near-square, 54% | 143.42 x 143.37 um, 56.4% | `own_checks_final` |
+| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `own_checks_final` |
+| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | own check: tile 0.49%, cluster VDD 2.05%, together 2.54% (16 um bump pads) | `own_checks_final` |
+| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 4.73%, VSS 2.96% | `tile_route`, `cluster_signoff` |
+| scan chains | 16, within 2% of the longest | 2,699 to 2,701 flops (0.07%), shifted on the final netlists | `own_checks_final` |
+| flat timing, every mode | slack >= 0 | met; hold +13.5 ps | `own_checks_final` |
+| cells | about 26,000 a tile, 14,000 in the top | 45,251 a tile and 17,234 in the top at synthesis; 49,626 and 33,815 routed | `synthesis`, `own_checks_final` |
 
 ## What is closed and what is open
 
@@ -45,27 +55,34 @@ Closed:
   its own tests.
 - RTL of every unit, and a self-checking cluster testbench of twelve runs that
   passes in the sign-off command's bench, coverage and mutant checks at both
-  levels.
+  levels. The RTL is frozen at commit `2e63a97` (see the specification).
 - Constraints for every mode at both levels, synthesis, floorplan, power grid,
   scan flop swap, chains stitched in placement order with lockup latches, and
   placement of both levels with setup met.
 - The tile through clock tree, routing, fill and GDS, with its LEF and a Liberty
   view for each corner, signed off by a whole run of the sign-off command
   (SIGNOFF PASS).
+- The cluster through clock tree, routing, an ECO stage, fill and GDS, with no
+  routing violation (`runs/cluster_route_links.rst`).
+- The own checks on the final netlists of both levels: scan shift through every
+  chain, with the chain order written out as the hand-off file
+  (`runs/scan_chains.txt.gz`), four-state reset, flat timing, the drop at the
+  requirement's case and the remaining targets (`runs/own_checks_final.rst`).
+  IDCODE and MBIST on the final netlists ran in sign-off's gatesim.
 
-Open:
+Open (`signoff/pending`, `runs/cluster_signoff.rst`):
 
-- Cluster routing: global routing overflows in the vertical channel between the
-  south tiles (`runs/cluster_route_channel.rst`). Without rows there, detailed
-  routing stalled in the horizontal channel beside the pass-through bus
-  (`runs/cluster_route_detail_trial.rst`). The cluster has no routed database,
-  GDS or sign-off run yet.
-- The own checks on final netlists: scan shift, four-state reset, flat timing
-  and the IDCODE and MBIST runs on the final netlist have run only on the placed
-  netlists and on RTL.
+- Cluster static drop in sign-off: VDD 4.73% and VSS 2.96% against 1.8%. The
+  top's M8 and M9 straps are at their 2 um limit, and each bump is one source
+  point; the grid needs more straps between the bumps and the tiles.
+- Cluster slew at two span repeaters' inputs (340 ps against 320), and clock-pin
+  slew at TT in the north band's east end.
+- No whole sign-off run yet on the cluster's present layout: the fixes above were
+  rerun with `--only` (equiv, rtl, structure, crossings, electrical, slack, clocks,
+  ir), and drc, lvs, gatesim and the rest last ran on the layout before the last ECO
+  change.
 - The tile is 45,000 cells against the 26,000 estimated; the reason, by unit,
   is in `runs/synthesis.rst`.
-- RTL freeze is not declared.
 
 ## Building and testing
 
@@ -83,6 +100,7 @@ the floorplan and scan target check and the early sign-off of both levels.
 | --- | --- |
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-final` | the tile's clock tree, routing, fill, GDS and views |
+| `make cluster-final` | the cluster's clock tree, routing, ECO stage, fill and GDS, on the routed tile's views |
 | `make own-checks` | scan shift through every chain, four-state reset, flat timing, drop at the requirement's case, remaining targets |
 | `make signoff` | both levels to GDS, the sign-off command at each level, and the own checks on the final databases |
 
