@@ -49,3 +49,12 @@ listed the tile among the macros, ``.ci/run`` ran again in a fresh clone (commit
 
 The placed tile had +25.2 ps and the cluster +27.2 ps of setup slack at SS, with 3.8%
 and 3.7% SLVT cells.
+
+Third run
+---------
+
+At commit ``e2c5e39``, in a fresh clone with an empty HOME (beside it the sibling
+folder that the lock check compares with): ``6 passed, 0 failed`` in 32.4 minutes. The
+cluster's placement, with its regions and links between the bands, took 135 s and
+the early sign-off of both levels 364 s. Later commits change only the README, run
+records and the tools' README, which CI does not run.
