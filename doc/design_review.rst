@@ -1,15 +1,20 @@
 MXU cluster design review
 =========================
 
-The MXU cluster plan was reviewed before design work by reviewers who had
-only the requirement and the plan. They worked concrete cases through it,
-recomputed its budgets and reported only faults that they could show with a
-failing case. A second review of the specification, after the job model and
-the reset rules had been written, found six more faults (R11 to R16). Every
-fault below is fixed in the design, so no finding is open.
+The first round was a reading of the plan against the requirement before design
+work began, in three parts: ordinary operation, then limits, errors and mode changes,
+then the budgets. In each part concrete cases were worked through the plan and its
+budgets were recomputed, and only faults that a failing case could show were kept
+(R1 to R10). The second round was a list of cases that came with the later text of
+the requirement. They were worked through the specification after the job model and
+the reset rules had been written, and they showed six more faults (R11 to R16).
+Every fault below is fixed in the design, so no finding is open.
 
-The last column names the testbench run, the reference model test (in
-``tests/model``) or the flow step whose report shows the fix.
+The last column names what shows the fix. That is a run of the cluster testbench
+(``resets``), a unit testbench run of ``tests/topctl`` (``regs``), a reference model
+test in ``tests/model`` (``test_rows_back_to_back``), one of the project's own checks
+(``make four-state``), a check of the sign-off command (``routing``) or a run record
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +47,7 @@ The last column names the testbench run, the reference model test (in
      - In INT8 the broadcast sends a word every second cycle, the bank
        address advances every second cycle, and S2 takes the low four
        elements and then the high four.
-     - ``int8`` (``int8_macs_per_cycle`` = 64),
+     - ``int8``, ``formats`` (figure ``bench_int8_macs_per_cycle`` = 64),
        ``test_int8_takes_two_cycles_a_word``
    * - R3
      - A row of three terms whose exponents are 0, 8 and 4. S6 compares the
@@ -66,7 +71,7 @@ The last column names the testbench run, the reference model test (in
      - APB and MBIST start use a four-phase level handshake, and a reset
        clears only its own side's level. An access during a core reset waits
        with ``apb_pready`` low and completes after it.
-     - ``resets``, ``mbist``
+     - ``resets``, ``mbist``, unit runs ``regs`` and ``mbist_clean``
    * - R5
      - The neighbor drives the pass-through bus every cycle while ``rst_n``
        is asserted alone for 64 cycles. The stage valid flops clear and about
@@ -75,7 +80,8 @@ The last column names the testbench run, the reference model test (in
      - The pass-through stages have no reset. The four-state reset run
        drives ``pt_in_valid`` low, so ``pt_out_valid`` is known two cycles
        after start.
-     - ``passthru``, ``resets``, four-state reset run
+     - ``passthru``, ``resets``, ``make four-state-rtl`` and
+       ``make four-state``
    * - R6
      - An E5M2 +Inf weight (0x7C) times an activation of 1.0. With a NaN flag
        alone it decodes as 2^16 and the drain sends 65,536. +Inf and -Inf in
@@ -96,8 +102,8 @@ The last column names the testbench run, the reference model test (in
        MX). The south tiles' links run straight down on M7 over the tiles,
        with repeaters in the horizontal channel and registers in the south
        band.
-     - ``cluster placement`` (global-route overflow and track use per
-       channel)
+     - ``runs/cluster_route_links.rst`` (global-route overflow, no
+       detailed-routing violation), sign-off ``routing`` at the cluster
    * - R8
      - The tile's registers alone are about 7,800 flops (2,840 um2), so
        26,000 cells cannot fit the planned 3,600 um2, and the planned 120 um
@@ -108,7 +114,8 @@ The last column names the testbench run, the reference model test (in
        entry is written through its own clock gate. The outline comes from a
        register count at first synthesis, and ``LANES`` is set to the value
        nearest 26,000 cells.
-     - ``synthesis cell count``
+     - ``runs/synthesis.rst`` (cells and registers by unit),
+       ``make check-floorplan`` (tile utilization)
    * - R9
      - S4 in RVT at SS. A 16-way maximum over exponent sums (840 to 960 ps),
        a subtract and a five-level shifter take 1,210 to 1,330 ps against
@@ -117,7 +124,8 @@ The last column names the testbench run, the reference model test (in
      - The first two levels of the maximum move into S3 beside the
        concatenate-shift tree. The budget counts 120 ps of scan flop
        overhead.
-     - ``tile placement`` (SS timing and SLVT share)
+     - sign-off ``slack`` at the tile (``runs/tile_route.rst``),
+       ``make targets`` (SLVT share)
    * - R10
      - The IR-drop limits of 1.6% and 0.8% at workload power assumed a
        current ratio of 1/1.25. The SRAM's Liberty power (about 2.55 mW)
@@ -128,7 +136,8 @@ The last column names the testbench run, the reference model test (in
        the requirement's load case, which the project's own script measures.
        Sign-off checks 1.8% and 0.6% at the SS workload power, which is
        never easier.
-     - ``IR script``, sign-off IR check at both levels
+     - ``make ir-drop``, sign-off ``ir`` at both levels (open at the
+       cluster, in ``signoff/pending``)
    * - R11
      - A vector loaded ahead of a job can run on the old weights. If the DMA
        queues the next job's weights ahead of the running job's vectors, the
@@ -154,8 +163,8 @@ The last column names the testbench run, the reference model test (in
      - medium
      - Every row starts a new entry and uses E = ceil(K x n / 32) entries.
        START is refused when R x E > 64.
-     - ``formats``, ``exponents``, ``test_fp6_rows_with_padding``,
-       ``test_entries_and_splits``
+     - ``formats``, ``exponents``, ``refusals``,
+       ``test_fp6_rows_with_padding``, ``test_entries_and_splits``
    * - R14
      - A job with many short rows never starts, because the sequencer waits
        for room for all of a vector's results and they exceed one buffer.
