@@ -61,8 +61,57 @@ ir-drop: check-script-tools
 targets:
 	$(PYTHON) scripts/targets.py --tile-netlist $(TILE_NETLIST) --cluster-netlist $(CLUSTER_NETLIST) \
 		--tile-def $(TILE_DEF) --cluster-def $(CLUSTER_DEF) --tile-lef $(TILE_VIEWS)/mxu_tile.lef \
-		--scan $(SCRIPTS_OUT)/scan/scan_lengths.json --timing $(SCRIPTS_OUT)/timing/flat_timing.json
+		--scan $(SCRIPTS_OUT)/scan/scan_lengths.json --timing $(SCRIPTS_OUT)/timing/flat_timing.json \
+		--tile-floorplan build/flow/mxu_tile/2_floorplan.odb --out $(SCRIPTS_OUT)/targets \
+		--run '$(call layout,mxu_tile,{script},{log})'
 
 check-script-tools:
 	@test -n '$(value simulate)' -a -n '$(value simulate_netlist)' -a -n '$(value activity)' || \
 		{ echo "no simulator commands: tools/tools.mk must define simulate, simulate_netlist and activity"; exit 1; }
+
+# Production test on the final netlists: TAP, MBIST and scan replayed from one vector file
+TEST_OUT ?= build/scripts/test
+TEST_TILE_NETLIST ?= build/flow/mxu_tile/$(TILE_FINAL).v
+TEST_CLUSTER_NETLIST ?= build/flow/mxu_cluster/$(CLUSTER_FINAL).v
+TEST_VECTORS = $(TEST_OUT)/test_vectors.json
+MBIST_FAULTS ?= 7 21
+test_run = $(PYTHON) scripts/netlist_test.py $(TEST_CLUSTER_NETLIST) $(TEST_TILE_NETLIST) --vectors $(TEST_VECTORS) \
+	--simulate '$(call simulate_netlist,vector_tb,-f {files})'
+
+.PHONY: test-netlist test-vectors test-tap test-scan test-mbist test-mbist-faults
+
+# Every production test run, each run even when one before it fails
+test-netlist:
+	@failed=""; \
+	for check in test-tap test-mbist test-mbist-faults test-scan; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "netlist tests failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# Chain order of the netlists, then the vector file from it
+test-vectors:
+	$(PYTHON) scripts/scan_sim.py $(TEST_CLUSTER_NETLIST) $(TEST_TILE_NETLIST) --out $(TEST_OUT) --trace-only
+	$(PYTHON) scripts/test_vectors.py --order $(TEST_OUT)/scan_chains.txt --out $(TEST_OUT)
+
+test-tap test-mbist test-scan: test-%: check-script-tools test-vectors
+	$(test_run) --run $* --out $(TEST_OUT)/$*
+
+# One SRAM at a time with a stuck cell: its fail flag alone must be set
+test-mbist-faults: check-script-tools test-vectors
+	@status=0; \
+	for flag in $(MBIST_FAULTS); do \
+		$(test_run) --run mbist --fault $$flag --out $(TEST_OUT)/mbist_fault$$flag || status=1; \
+	done; \
+	exit $$status
+
+# Cells that layout added to the cluster, by class, and its hold buffers by the paths that they delay
+CLASSES_STAGES ?= 5_place 8_final $(CLUSTER_FINAL)
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(SCRIPTS_OUT)/classes
+	@for stage in $(CLASSES_STAGES); do \
+		$(PYTHON) scripts/cell_classes.py build/flow/mxu_cluster/$$stage.v --synth build/flow/mxu_cluster/1_synth.v \
+			--tile-lib $(TILE_VIEWS)/mxu_tile_SS.lib --tile-lef $(TILE_VIEWS)/mxu_tile.lef \
+			--report $(SCRIPTS_OUT)/classes/$$stage.txt --json $(SCRIPTS_OUT)/classes/$$stage.json || exit 1; \
+	done

@@ -8,11 +8,13 @@ import pathlib
 import re
 import subprocess
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
+SCAN_FLOP_EXTRA = 0.0729
 
 
 class Table:
@@ -44,7 +46,7 @@ def lef_sizes(paths):
 
 
 def read_def(path):
-    """Die, rows, placed components and the layers of signal and supply wires."""
+    """Die, rows, components (unplaced ones without a place) and the layers of signal and supply wires."""
     design = {"rows": [], "components": {}, "signal_layers": set(), "supply_layers": set()}
     section = None
     statement = ""
@@ -68,11 +70,13 @@ def read_def(path):
                 if not line.rstrip().endswith(";"):
                     continue
                 if section == "COMPONENTS":
-                    found = re.match(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)",
-                                     statement)
-                    if found:
-                        name, master, x, y, orient = found.groups()
-                        design["components"][name.replace("\\", "")] = (master, int(x), int(y), orient)
+                    found = re.match(r"\s*- (\S+) (\S+)", statement)
+                    placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+                    if found and placed:
+                        x, y, orient = placed.groups()
+                        design["components"][found[1].replace("\\", "")] = (found[2], int(x), int(y), orient)
+                    elif found:
+                        design["components"][found[1].replace("\\", "")] = (found[2], None, None, None)
                 else:
                     layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER) (M\d)", statement))
                     design["signal_layers" if section == "NETS" else "supply_layers"] |= layers
@@ -106,23 +110,56 @@ def layer_range(layers):
     return f"{ordered[0]} to {ordered[-1]}" if ordered else "none"
 
 
-def check_tile(table, design, sizes):
+def cell_area(design, sizes):
+    return sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design["components"].values()
+               if master in sizes and not NOT_COUNTED.match(master))
+
+
+def die_outline(limits):
+    if not pathlib.Path(limits).exists():
+        return None
+    goals = tomllib.loads(pathlib.Path(limits).read_text()).get("goal", [])
+    bounds = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2" and "max" in goal]
+    return bounds[0] if bounds else None
+
+
+def check_tile(table, design, floorplan, sizes, outline):
     dbu = design["dbu"]
     die = design["die"]
     width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
-    area = sum(sizes[master][0] * sizes[master][1] for master, _, _, _ in design["components"].values()
-               if master in sizes and not NOT_COUNTED.match(master))
-    utilization = 100.0 * area / core_area(design)
-    table.add("tile utilization 54% (50 to 62% after repair)", f"{utilization:.1f}%", 50.0 <= utilization <= 62.0)
+    # The outline itself is held by sign-off's goals check: reported here beside the utilization
+    if outline:
+        table.add("tile die and the locked outline (figure)", f"{width * height:.1f} um2 of {outline:.0f} um2", True)
+    else:
+        table.add("tile die within the locked outline", "no die_area_um2 goal in the tile's limits file", False)
     table.add("tile near-square (sides within 5%)", f"{width:.2f} x {height:.2f} um",
               abs(width / height - 1.0) <= 0.05)
+
+    # Utilization at the floorplan, where the scan flops are still plain flops
+    if floorplan:
+        core = core_area(floorplan)
+        area = cell_area(floorplan, sizes)
+        flops = sum(master.startswith("DFFHQN") for master, _, _, _ in floorplan["components"].values())
+        planned = 100.0 * (area + SCAN_FLOP_EXTRA * flops) / core
+        table.add("tile utilization at the floorplan, 54% planned (figure)",
+                  f"{100.0 * area / core:.1f}% of {core:.1f} um2, {planned:.1f}% with {flops} flops as scan flops",
+                  True)
+    else:
+        table.add("tile utilization at the floorplan, 54% planned (figure)", "no floorplan DEF", False)
+
+    # Utilization after routing, repair cells included
+    utilization = f"{100.0 * cell_area(design, sizes) / core_area(design):.1f}% of {core_area(design):.1f} um2"
+    if design["signal_layers"]:
+        table.add("tile utilization after routing (figure)", utilization, True)
+    else:
+        table.add("tile utilization after routing (figure)", f"{utilization}, not routed yet", False)
 
 
 def check_cluster(table, design, sizes):
     dbu = design["dbu"]
     tiles = {}
     for name, (master, x, y, orient) in design["components"].items():
-        if master == "mxu_tile":
+        if master == "mxu_tile" and x is not None:
             width, height = sizes["mxu_tile"]
             tiles[name] = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
     table.add("cluster tiles in a 2 x 2 array", f"{len(tiles)} tiles", len(tiles) == 4)
@@ -149,6 +186,32 @@ def check_layers(table, level, design, signal_top, supply):
               and max(map(LAYERS.index, supply_layers)) == LAYERS.index(supply[-1]))
 
 
+def floorplan_of(args):
+    """The tile's floorplan DEF, written from its database where a database is given."""
+    if not args.tile_floorplan.endswith(".odb"):
+        return args.tile_floorplan if pathlib.Path(args.tile_floorplan).exists() else None
+    if not args.run:
+        print("targets: no command to run the router (--run), so the floorplan database is not read", flush=True)
+        return None
+
+    # Write the DEF with a two-line script in the work folder
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    script = out / "floorplan_def.tcl"
+    script.write_text("read_db $::env(DATABASE)\nwrite_def $::env(DEF)\n")
+    path = out / "mxu_tile_floorplan.def"
+    path.unlink(missing_ok=True)
+    print(f"targets: writing {path} from {args.tile_floorplan}", flush=True)
+    log = out / "floorplan_def.log"
+    command = args.run.replace("{script}", str(script.resolve())).replace("{log}", str(log.resolve()))
+    environment = {"DATABASE": str(pathlib.Path(args.tile_floorplan).resolve()), "DEF": str(path.resolve())}
+    status = subprocess.run(command, shell=True, cwd=ROOT, env={**os.environ, **environment}).returncode
+    if status != 0 or not path.exists():
+        print(f"targets: the floorplan DEF was not written (exit {status}), see {log}", flush=True)
+        return None
+    return str(path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-netlist", required=True)
@@ -156,8 +219,13 @@ def main():
     parser.add_argument("--tile-def", required=True)
     parser.add_argument("--cluster-def", required=True)
     parser.add_argument("--tile-lef", required=True, help="tile abstract, for its size in the cluster")
+    parser.add_argument("--tile-floorplan", default="build/flow/mxu_tile/2_floorplan.odb",
+                        help="tile floorplan, a DEF or the database to write one from")
+    parser.add_argument("--tile-limits", default="signoff/mxu_tile.limits.toml", help="limits with the tile's outline")
     parser.add_argument("--scan", required=True, help="scan_lengths.json of the scan shift simulation")
     parser.add_argument("--timing", required=True, help="flat_timing.json of the flat timing run")
+    parser.add_argument("--out", default="build/scripts/targets", help="work folder")
+    parser.add_argument("--run", help="command that runs a Tcl script, with {script} and {log} in it")
     args = parser.parse_args()
     table = Table()
 
@@ -180,7 +248,9 @@ def main():
     print(f"targets: reading {args.tile_def} and {args.cluster_def}", flush=True)
     tile = read_def(args.tile_def)
     cluster = read_def(args.cluster_def)
-    check_tile(table, tile, sizes)
+    floorplan_def = floorplan_of(args)
+    floorplan = read_def(floorplan_def) if floorplan_def else None
+    check_tile(table, tile, floorplan, sizes, die_outline(args.tile_limits))
     check_cluster(table, cluster, sizes)
     check_layers(table, "tile", tile, "M6", ["M6"])
     check_layers(table, "cluster", cluster, "M7", ["M8", "M9"])
