@@ -616,12 +616,34 @@ def negate(fmt, code):
     return (-value) & ((1 << bits) - 1)
 
 
+def infinity_rows_job(rng):
+    """E5M2 rows with one infinity each, in element r of row r, against a zero vector and a finite one.
+
+    Every element place of every lane then meets Inf x 0, which gives NaN, and Inf x finite, which gives Inf.
+    """
+    fmt, k, r = E5M2, 1, 8
+    entries = model.entries_per_row(fmt, k)
+    weights = [[[] for _ in range(LANES)] for _ in range(TILES)]
+    for tile in range(TILES):
+        for lane in range(LANES):
+            for row in range(r):
+                codes = [random_element(rng, fmt, 0) for _ in range(8)]
+                codes[row] = 0x7C if row % 2 == 0 else 0xFC
+                weights[tile][lane].append(model.pack_word(fmt, codes))
+    wscales = [[[random_scale(rng, 4) for _ in range(r * entries)] for _ in range(LANES)] for _ in range(TILES)]
+    finite = [code for code in range(256) if code & 0x7F and not is_special(fmt, code)]
+    vectors = [([model.pack_word(fmt, [rng.choice((0x00, 0x80)) for _ in range(8)])], [random_scale(rng, 4)]),
+               ([model.pack_word(fmt, [rng.choice(finite) for _ in range(8)])], [random_scale(rng, 4)])]
+    return Job(fmt, k, r, len(vectors), weights, wscales, vectors)
+
+
 def specials():
     rng = random.Random(707)
     case = Case("specials")
     plans = [(E4M3, 2, 8), (E5M2, 2, 8), (E2M3, 4, 8), (E3M2, 4, 8), (E2M1, 2, 8), (INT8, 2, 8), (INT4, 2, 8)]
     for fmt, k, r in plans:
         case.run_job(special_job(rng, fmt, k, r), vectors_before=1)
+    case.run_job(infinity_rows_job(random.Random(708)), vectors_before=1)
     return case
 
 
