@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--out", default="build/scripts/scan", help="work folder")
     parser.add_argument("--order", help="chain order file to write (default: OUT/scan_chains.txt)")
     parser.add_argument("--simulate", help="command that runs the simulator on OUT/files.f")
+    parser.add_argument("--trace-only", action="store_true", help="write the chain order and stop")
     args = parser.parse_args()
 
     out = pathlib.Path(args.out).absolute()
@@ -135,6 +136,13 @@ def main():
         print(f"scan_sim: {total} flops, {tap} in the TAP, {len(missing)} others off the chains", flush=True)
         if missing:
             failures.append(f"{len(missing)} flops on no chain, first {missing[:3]}")
+
+    # Stop after the chain order when asked
+    if args.trace_only:
+        for failure in failures:
+            print(f"scan_sim: FAIL {failure}")
+        print(f"scan_sim: {'FAIL' if failures else 'PASS'}, chains traced, not shifted")
+        return 1 if failures else 0
 
     # Write the pattern, long enough for chains 10% over the mean
     flops = sum(1 for cell, _, _ in modules["mxu_cluster"].instances if cell.startswith("SDF"))
