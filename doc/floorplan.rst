@@ -198,21 +198,74 @@ Pins
 Power grid
 ~~~~~~~~~~
 
-``flow/power_mxu_cluster.tcl`` gives the top cells the tile's rails and M5 and M6
-straps, and adds:
-
-* M7 straps of 0.544 um every 10.8 um over the whole die, which land on the tiles'
-  M6 supply pins;
-* M8 straps of 1.6 um, every 12.5 um in turn VDD and VSS;
-* M9 straps of 1.6 um under the bump columns, every 25 um in turn VSS and VDD.
-
 VDD and VSS bumps each lie on a 50 um grid on M9, and the two grids are 25 um apart
-in x and in y. ``signoff/mxu_cluster.toml`` lists the bumps as the supplies' sources
-(42 VDD and 56 VSS for the present outline), and the check confirms that each lies
-on an M9 strap of its own net. When the tile outline changes, the die changes, and
-the list has to follow it: ``python3 scripts/bumps.py build/flow/mxu_cluster/5_place.def
---write signoff/mxu_cluster.toml`` rewrites it from the placed grid, and the check
-fails until it has.
+in x and in y (VSS columns from x = 11.7 um, VDD columns from 36.7 um; VSS rows from
+y = 12.5 um, VDD rows from 37.5 um). Each bump is a 16 um pad. The grid is designed
+from a drop budget. Sign-off allows the cluster 1.8% of the 0.63 V supply at SS
+(11.3 mV) at the workload's power, 128 mW with the four tiles at 26.5 mW each. The
+grid is laid out for 1% (6.3 mV), which leaves 44% of the limit as margin for
+placement changes and for the requirement's case, 1.25 times the full-rate FP4
+power with each SRAM at 1.5 mW. That 1% is shared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - budget
+     - what sets it
+   * - bump pad into the M9 straps under it, and along them
+     - 0.3%
+     - four 1.8 um straps, 4 um apart, under each pad; the pad feeds all four
+   * - M8, from an M9 bundle to half way to the next one of its net
+     - 0.3%
+     - 1.8 um straps every 3 um, VDD and VSS in turn (60% of the layer)
+   * - M7 down to the tiles' M6 supply pins and the top's M6 straps
+     - 0.3%
+     - 0.544 um straps every 3.6 um in turn, 15% of M7
+   * - vias V6 to V8
+     - 0.1%
+     - full arrays at every crossing of two straps of one net
+
+M8 and M9 carry no signals in the cluster, so they are as dense as their spacing
+rules allow: the 1.8 um straps need 1.2 um to their neighbours, and the grid
+generator drops straps of one net closer than 4 um, which sets the M9 bundle. M7
+carries the links between the bands over the tiles, so its straps take 15% of the
+layer; 10% gave a VSS drop 40% higher at the tiles, and 20% took routing from the
+links for a further 0.1%. The M8 and M9 straps stop short of the die's edge where a
+full strap does not fit, so the easternmost VSS pads have three straps.
+
+Sign-off takes the drop at the bumps' feed points: three points along each strap
+under each pad, 6 um apart (12 points a bump), listed in
+``signoff/mxu_cluster.toml`` (42 VDD and 56 VSS bumps for the present outline). The
+own drop check at the requirement's case reads the same points. When the die
+changes, ``python3 scripts/bumps.py build/flow/mxu_cluster/5_place.def --write
+signoff/mxu_cluster.toml`` rewrites the list from the placed grid, and the
+floorplan check fails until it has: every point must lie on an M9 strap of its net
+within a 16 um pad, every strap must be fed, and the pads must keep the pitch and
+offset above.
+
+Trials of the grid on the routed layout of the first pass, with sign-off's drop
+analysis, its instance power and its sheet resistances (M7 to M9 0.401 ohm a
+square, V6 and V7 8.2 ohm and V8 6.3 ohm a cut), gave these drops per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - 1.6 um M9 straps every 50 um per net, one point a bump, M8 1.6 um every 25 um, M7 every 10.8 um
+     - 4.73%
+     - 2.96%
+   * - M9 bundles under 16 um pads, M8 1.8 um every 10.8 um, M7 every 10.8 um
+     - 0.94%
+     - 1.65%
+   * - as above, M8 every 6 um
+     - 0.76%
+     - 1.37%
+   * - as above, M7 every 7.2 um (the grid built)
+     - 0.83%
+     - 0.95%
 
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um,
 because the default via arrays break the kit's via spacing and wire rules there.

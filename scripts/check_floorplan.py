@@ -390,15 +390,37 @@ def check_bumps(config, design, report):
                            (max(x1, x2) + half) / dbu, (max(y1, y2) + half) / dbu))
         off = [point for point in points
                if point[0] != "M9" or not any(a <= point[1] <= c and b <= point[2] <= d for a, b, c, d in straps)]
-        report.check(points and not off, f"{len(points)} {net} bumps on its M9 straps ({len(off)} off: {off[:2]})")
+        report.check(points and not off, f"{len(points)} {net} feed points on its M9 straps ({len(off)} off: {off[:2]})")
         bare = [strap for strap in straps
                 if not any(strap[0] <= point[1] <= strap[2] and strap[1] <= point[2] <= strap[3] for point in points)]
-        report.check(not bare, f"every {net} M9 strap has bumps ({len(bare)} without; scripts/bumps.py rewrites the list)")
-    vdd = {(round(x, 1), round(y, 1)) for _, x, y in sources.get("VDD", [])}
-    vss = {(round(x, 1), round(y, 1)) for _, x, y in sources.get("VSS", [])}
-    pitch = all(((x + 50, y) in vdd or x + 50 > max(p[0] for p in vdd)) for x, y in vdd)
-    offset = all((x + 25, y + 25) in vss or (x - 25, y - 25) in vss for x, y in list(vdd)[:1]) if vdd else False
-    report.check(pitch and offset, "VDD bumps 50 um apart, VSS bumps 25 um from them")
+        report.check(not bare, f"every {net} M9 strap fed by a bump ({len(bare)} not; scripts/bumps.py rewrites the list)")
+    pads = {net: bump_pads(points) for net, points in sources.items()}
+    inside = all(max(x2 - x1, y2 - y1) <= 16.0 for boxes in pads.values() for x1, y1, x2, y2 in boxes)
+    report.check(pads.get("VDD") and pads.get("VSS") and inside,
+                 f"{len(pads.get('VDD', []))} VDD and {len(pads.get('VSS', []))} VSS bumps, each feeding points "
+                 f"within a 16 um pad")
+    rows = {net: {round(((y1 + y2) / 2) % 50.0, 2) for x1, y1, x2, y2 in boxes} for net, boxes in pads.items()}
+    # A pad at the die's edge may lack its outer strap, so columns are held to the pitch within a strap pitch
+    columns = {net: [((x1 + x2) / 2) % 50.0 for x1, y1, x2, y2 in boxes] for net, boxes in pads.items()}
+    aligned = all(len(rows.get(net, ())) == 1 and max(columns[net]) - min(columns[net]) <= 4.0
+                  for net in ("VDD", "VSS") if net in columns)
+    offset = len(rows.get("VDD", ())) == 1 and len(rows.get("VSS", ())) == 1 and \
+        abs((next(iter(rows["VDD"])) - next(iter(rows["VSS"]))) % 50.0 - 25.0) < 0.01
+    report.check(aligned and offset, "bumps of each net 50 um apart, VSS rows 25 um from VDD rows")
+
+
+def bump_pads(points):
+    """Bounding box of each pad's feed points: points closer than 25 um to a pad's first point belong to it."""
+    pads = []
+    for _, x, y in points:
+        for pad in pads:
+            if abs(x - pad[0]) < 25.0 and abs(y - pad[1]) < 25.0:
+                pad[2].append((x, y))
+                break
+        else:
+            pads.append((x, y, [(x, y)]))
+    return [(min(x for x, _ in found), min(y for _, y in found), max(x for x, _ in found), max(y for _, y in found))
+            for _, _, found in pads]
 
 
 def main():

@@ -18,7 +18,7 @@ import cells  # noqa: E402
 import netlist  # noqa: E402
 
 POWER_SCALE = 1.25
-BUMP_PAD = 16.0
+SOURCE_SIDE = 1.8
 SRAM_MW = 1.5
 LIMITS_PCT = {"mxu_tile": 0.75, "mxu_cluster": 2.25}
 BENCH_SCOPE = ["mxu_cluster_tb", "dut"]
@@ -234,9 +234,9 @@ def main():
             return 1
         sources[net] = out / f"bumps_{net}.vsrc"
         volts = supply if net == "VDD" else 0.0
-        # Each bump is a pad of BUMP_PAD um, which feeds the M9 strap under it along that length
-        sources[net].write_text("".join(f"{x}, {y}, {BUMP_PAD}, {volts}\n" for x, y in points))
-        print(f"ir_drop: {len(points)} {net} bumps", flush=True)
+        # Each feed point is a square of the M9 strap's width, as in sign-off's configuration
+        sources[net].write_text("".join(f"{x}, {y}, {SOURCE_SIDE}, {volts}\n" for x, y in points))
+        print(f"ir_drop: {len(points)} {net} feed points of the bumps", flush=True)
 
     # Drop of each level, the tile first for its power
     common = {"POWER_SCALE": str(POWER_SCALE), "SRAM_MW": str(SRAM_MW), "SUPPLY_VOLTS": str(supply),

@@ -22,6 +22,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
+# Grid resistance: M8 and M9 take M7's sheet resistance, as the kit gives the three upper layers one
+# figure, where the values above, meant for wire delay, make them 10 to 15% lower
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
+
 set block [ord::get_db_block]
 set scene [lindex [sta::scenes] 0]
 
