@@ -2,12 +2,208 @@
 
 source flow/corners.tcl
 
+# Spans on sign-off's wire model
+# Sign-off's extraction makes a straight wire one resistor with all its capacitance at one end, where the
+# router's cuts it into pieces of up to 50 ohms with the capacitance spread along them, so on a span's long
+# M7 wire the router's timer reads about 0.6 of sign-off's far-end slew. Each run of equal pieces on a span
+# therefore gets its capacitance at its end towards the load, in a file of the spans read after the full
+# parasitics. This reads at most 5 % under sign-off.
+proc write_span_model {spef nets model} {
+    set wanted [dict create]
+    foreach net $nets {
+        dict set wanted [get_full_name $net] 1
+    }
+    set ids [dict create]
+    set in [open $spef]
+    set out [open $model w]
+    set section header
+    set count 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*D_NET (\S+)} $line - id]} {
+            set section [expr {[dict exists $ids $id] ? "net" : "skip"}]
+            set pins {}
+            set caps {}
+            set pieces {}
+            continue
+        }
+        switch $section {
+            header {
+                if {[string match {\*NAME_MAP*} $line]} {
+                    set section names
+                }
+                puts $out $line
+            }
+            names {
+                # The file escapes the dots and brackets of a name
+                if {[regexp {^(\*[0-9]+) (\S+)$} $line - id name]} {
+                    puts $out $line
+                    if {[dict exists $wanted [string map {\\ {}} $name]]} {
+                        dict set ids $id 1
+                    }
+                } elseif {$line ne ""} {
+                    set section skip
+                }
+            }
+            net {
+                switch -glob -- $line {
+                    {\*CONN} - {\*CAP} - {\*RES} { set part $line }
+                    {\*END} {
+                        incr count [write_span_net $out $id $pins $caps $pieces]
+                        set section skip
+                    }
+                    "" {}
+                    default {
+                        set words [regexp -all -inline {\S+} $line]
+                        switch $part {
+                            *CONN { lappend pins $words }
+                            *CAP { lappend caps $words }
+                            *RES { lappend pieces $words }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    close $in
+    close $out
+    return $count
+}
+
+proc write_span_net {out id pins caps pieces} {
+    set driver ""
+    set loads {}
+    foreach pin $pins {
+        lassign $pin kind node direction
+        if {($kind eq "*I") == ($direction eq "O")} {
+            set driver $node
+        } else {
+            lappend loads $node
+        }
+    }
+    if {$driver eq "" || [llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+
+    # Find the path from the driver to the load
+    set next [dict create]
+    foreach piece $pieces {
+        lassign $piece - from to ohms
+        dict lappend next $from [list $to $ohms]
+        dict lappend next $to [list $from $ohms]
+    }
+    set back [dict create $driver {}]
+    set queue [list $driver]
+    while {[llength $queue]} {
+        set queue [lassign $queue node]
+        foreach link [dict get $next $node] {
+            lassign $link other ohms
+            if {![dict exists $back $other]} {
+                dict set back $other [list $node $ohms]
+                lappend queue $other
+            }
+        }
+    }
+    if {![dict exists $back $load]} {
+        return 0
+    }
+    set path [list $load]
+    set steps {}
+    while {[dict get $back [lindex $path 0]] ne ""} {
+        lassign [dict get $back [lindex $path 0]] node ohms
+        set path [linsert $path 0 $node]
+        set steps [linsert $steps 0 $ohms]
+    }
+
+    # Move each run's capacitance to its end towards the load
+    # A wire of over 50 ohms comes as equal pieces of 25 ohms or more; two vias alike are no run.
+    set moved [dict create]
+    set first 0
+    while {$first < [llength $steps]} {
+        set ohms [lindex $steps $first]
+        set last $first
+        while {$ohms >= 25 && $last + 1 < [llength $steps] && abs([lindex $steps $last+1] - $ohms) <= 0.002 * $ohms} {
+            incr last
+        }
+        for {set step $first} {$step < $last} {incr step} {
+            dict set moved [lindex $path $step+1] [lindex $path $last+1]
+        }
+        set first [expr {$last + 1}]
+    }
+
+    # Ground the couplings on the net's own nodes
+    set grounded [dict create]
+    foreach cap $caps {
+        if {[llength $cap] == 3} {
+            lassign $cap - node farads
+        } else {
+            lassign $cap - node other farads
+            if {![dict exists $back $node]} {
+                set node $other
+            }
+        }
+        if {[dict exists $moved $node]} {
+            set node [dict get $moved $node]
+        }
+        if {[dict exists $grounded $node]} {
+            set farads [expr {[dict get $grounded $node] + $farads}]
+        }
+        dict set grounded $node $farads
+    }
+
+    # Write the net
+    set total 0.0
+    dict for {node farads} $grounded {
+        set total [expr {$total + $farads}]
+    }
+    puts $out "\n*D_NET $id [format %g $total]\n*CONN"
+    foreach pin $pins {
+        puts $out [join $pin]
+    }
+    puts $out "*CAP"
+    set index 0
+    dict for {node farads} $grounded {
+        puts $out "[incr index] $node [format %g $farads]"
+    }
+    puts $out "*RES"
+    foreach piece $pieces {
+        puts $out [join $piece]
+    }
+    puts $out "*END"
+    return 1
+}
+
+# The spans: nets driven by the span buffers of flow/long_links.tcl, whatever repair has named them since,
+# and the second halves behind their repeaters
+proc span_nets {} {
+    set nets {}
+    foreach cell [concat [get_cells -quiet long_link_*] [get_cells -quiet span_repeater_*]] {
+        if {[regexp {^(long_link|span_repeater)_[0-9]+$} [get_full_name $cell]]} {
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    return $nets
+}
+
+# Read a SPEF file, and at the cluster the spans again on the model
+proc read_parasitics {spef} {
+    read_spef $spef
+    if {$::level eq "mxu_cluster"} {
+        read_spef $::build/9_eco_spans.spef
+    }
+}
+
+# Write the spans' model of a SPEF file
+proc model_spans {spef} {
+    if {$::level eq "mxu_cluster"} {
+        puts "eco: [write_span_model $spef [span_nets] $::build/9_eco_spans.spef] spans on sign-off's wire model"
+    }
+}
+
 # Time the layout on the finish stage's extracted wires
 # Sign-off's own extraction of an earlier run is not read, so that a clean build gives the same layout.
-proc read_parasitics {} {
-    read_spef $::build/8_final.spef
-}
-time_built_tree read_parasitics
+model_spans $build/8_final.spef
+time_built_tree read_parasitics $build/8_final.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -27,14 +223,11 @@ proc net_pins {} {
     return $pins
 }
 
-# A repeater half way along each of the cluster's spans between its bands (flow/long_links.tcl) whose far
-# end has a slew of threshold or more. Side by side on M7, the extracted spans carry up to 0.24 fF/um, and
-# about 350 um of them pass the slew limit where their neighbours are close. This timer reads the slew at
-# the far end of such a span about 1.7 times lower than sign-off does on the same parasitics (265 against
-# 449 ps), so the threshold stands well under the limit of 320 ps. The repeater stands over the horizontal
-# channel, the one place with rows between the bands. Both halves keep out of repair.
-set span_repeaters 0
-proc repeat_spans {buffer_cell threshold} {
+# The spans to split: those that cross the horizontal channel, the one place with rows between the bands,
+# and read a far-end slew of threshold or more. A span that ends at the channel, such as the first half
+# behind an earlier repeater, is not split again, because its new repeater would stand beside the old one
+# and leave the wire as it is.
+proc spans_to_split {threshold} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set south_top ""
@@ -54,48 +247,59 @@ proc repeat_spans {buffer_cell threshold} {
         error "eco: no tiles to find the horizontal channel between"
     }
     set y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
-    set count 0
-    set worst_before 0
+    set spans {}
+    set kept 0
+    set worst_kept 0
     foreach net [span_nets] {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads] != 1} {
             continue
         }
         set slew [expr {max([get_property $loads slew_max_rise], [get_property $loads slew_max_fall])}]
-        set worst_before [expr {max($worst_before, $slew)}]
         if {$slew < $threshold} {
             continue
         }
-        # A span's repeater goes over the channel; a second half gets its own half way along it
-        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x load_y
-        set at $y
         set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[string match "span_repeater_*" [get_full_name [get_cells -of_objects $driver]]]} {
-            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-            set at [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        lassign [[sta::sta_to_db_pin $loads] getAvgXY] found x load_y
+        if {min($driver_y, $load_y) > $south_top || max($driver_y, $load_y) < $north_bottom} {
+            incr kept
+            set worst_kept [expr {max($worst_kept, $slew)}]
+            continue
         }
+        lappend spans [list $net $loads [expr {double($x) / $dbu}] $y]
+    }
+    puts [format "eco: %d spans to split at %.1f ps or more, %d that end at the channel kept (worst %.1f ps)" \
+        [llength $spans] $threshold $kept $worst_kept]
+    return $spans
+}
+
+# A repeater over the channel on each span to split; both halves keep out of repair
+set span_repeaters 0
+proc repeat_spans {buffer_cell spans} {
+    foreach span $spans {
+        lassign $span net loads x y
         unset_dont_touch $net
-        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $dbu}] $at] \
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
             -buffer_name span_repeater_$::span_repeaters -net_name span_repeater_net_$::span_repeaters
         incr ::span_repeaters
         set_dont_touch $net
         set_dont_touch [get_nets -of_objects $loads]
-        incr count
     }
-    puts [format "eco: %d spans got a repeater (worst far-end slew %.1f ps, threshold %.1f ps)" \
-        $count $worst_before $threshold]
 }
 
-# The spans: nets driven by the span buffers of flow/long_links.tcl, whatever repair has named them since,
-# and the second halves behind their repeaters
-proc span_nets {} {
-    set nets {}
-    foreach cell [concat [get_cells -quiet long_link_*] [get_cells -quiet span_repeater_*]] {
-        if {[regexp {^(long_link|span_repeater)_[0-9]+$} [get_full_name $cell]]} {
-            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+# Spans whose far-end slew is at threshold or more
+proc slow_spans {threshold} {
+    set found {}
+    foreach net [span_nets] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+            if {$slew >= $threshold} {
+                lappend found [list [get_full_name $load] $slew]
+            }
         }
     }
-    return $nets
+    return [lsort -real -decreasing -index 1 $found]
 }
 
 # Takes the wires off every net whose pins changed or moved since the note, and routes them again
@@ -121,43 +325,47 @@ proc route_changed {before round} {
 proc extract_and_time {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/9_eco.spef
-    read_spef $::build/9_eco.spef
+    model_spans $::build/9_eco.spef
+    read_parasitics $::build/9_eco.spef
 }
 
-# Round 1: repair timing with the fill taken out, the spans near the slew limit repeated
+# Judge the spans against the slew limit
+# The cells' libraries limit slew to 320 ps. Spans are repeated from 290 ps on the model, which leaves
+# 30 ps for its error of up to 5 % and for neighbours that the rerouting moves.
+set span_slew_limit 320
+set span_threshold 290
+
+# Round 1: repair timing with the fill taken out, the slow spans repeated
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
 if {$level eq "mxu_cluster"} {
-    repeat_spans BUFx12f_ASAP7_75t_R 150
+    repeat_spans BUFx12f_ASAP7_75t_R [spans_to_split $span_threshold]
 }
 repair_timing -setup -setup_margin 5
 buffer_ports_directly eco
-repair_timing -hold -hold_margin 15
+# Repair hold only where the routed layout misses it: the tree's stage left its margin, and a repair of
+# the whole layout here put 965 buffers on paths that the extracted wires show met
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 15
+}
 detailed_placement
 check_placement -verbose
 route_changed $before 1
 
 # Further rounds at the cluster: routing the repeaters moves other spans, so each round extracts the
-# layout again and repeats the spans that have come to 170 ps (about 290 ps in sign-off), until none has
+# layout again and repeats the spans that have come to the threshold, until no span to split is left
 if {$level eq "mxu_cluster"} {
     for {set round 2} {$round <= 4} {incr round} {
         extract_and_time
-        set near 0
-        foreach net [span_nets] {
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= 170} {
-                    incr near
-                }
-            }
-        }
-        puts "eco: round $round, $near spans at 170 ps or more"
-        if {$near == 0} {
+        puts "eco: round $round, [llength [slow_spans $span_threshold]] spans at $span_threshold ps or more"
+        set spans [spans_to_split $span_threshold]
+        if {![llength $spans]} {
             break
         }
         set before [net_pins]
         global_route -start_incremental
-        repeat_spans BUFx12f_ASAP7_75t_R 170
+        repeat_spans BUFx12f_ASAP7_75t_R $spans
         detailed_placement
         check_placement -verbose
         route_changed $before $round
@@ -178,6 +386,13 @@ write_verilog $build/9_eco.v
 
 # Time the repaired layout
 extract_and_time
+if {$level eq "mxu_cluster"} {
+    set slow [slow_spans 0]
+    puts [format "eco: worst span slew %.1f ps on sign-off's wire model at %s" [lindex $slow 0 1] [lindex $slow 0 0]]
+    foreach span [slow_spans $span_slew_limit] {
+        puts [format "eco: span over the slew limit, %.1f ps at %s" [lindex $span 1] [lindex $span 0]]
+    }
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
