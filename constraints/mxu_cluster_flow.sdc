@@ -4,6 +4,11 @@ create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
 
+# Clock pins of the core clock within 60 ps at SS
+# Sign-off holds clock-pin slew to 60 ps at the typical corner, which the flow does not time, and the
+# tree builder aims at this limit. Leaves of 50 registers along the north edge reached 83 ps at TT.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # Scan enable and test setup stay free, so that placement and repair see shift and capture paths at
 # the core period as well as the functional ones.
 
