@@ -11,8 +11,9 @@ CLUSTER_FINAL ?= 9_eco
 
 .PHONY: tile-final cluster-final final-views final-pictures
 
-tile-final: $(TILE)/$(TILE_FINAL).gds $(FINAL_VIEWS)
-cluster-final: $(CLUSTER)/$(CLUSTER_FINAL).gds
+tile-final: $(TILE)/$(TILE_FINAL).gds $(FINAL_VIEWS) $(TILE)/final_views/mxu_tile.v.gz
+cluster-final: $(CLUSTER)/$(CLUSTER_FINAL).gds $(CLUSTER)/final_views/mxu_cluster.lef \
+	$(foreach corner,SS TT FF,$(CLUSTER)/final_views/mxu_cluster_$(corner).lib) $(CLUSTER)/final_views/mxu_cluster.v.gz
 final-views: $(FINAL_VIEWS)
 
 # Clock tree, with setup and hold repaired on the built tree
@@ -60,6 +61,14 @@ $(TILE)/final_views/mxu_tile_%.lib: $(TILE)/$(TILE_FINAL).odb $(TILE)/$(TILE_FIN
 
 $(TILE)/final_views/mxu_tile.lef: $(TILE)/final_views/mxu_tile_SS.lib
 
+# Cluster views of the routed cluster, with the tile's views of the same corner
+$(CLUSTER)/final_views/mxu_cluster_%.lib: $(CLUSTER)/$(CLUSTER_FINAL).odb $(CLUSTER)/$(CLUSTER_FINAL).spef \
+		$(TILE)/final_views/mxu_tile_%.lib flow/final_views.tcl constraints/mxu_cluster_views.sdc
+	mkdir -p $(CLUSTER)/final_views
+	CORNER=$* STAGE_INPUT=$(CLUSTER_FINAL) $(call layout,mxu_cluster,flow/final_views.tcl,$(CLUSTER)/final_views/$*.log)
+
+$(CLUSTER)/final_views/mxu_cluster.lef: $(CLUSTER)/final_views/mxu_cluster_SS.lib
+
 # Pictures of both routed levels
 final-pictures: $(TILE)/$(TILE_FINAL).png $(CLUSTER)/$(CLUSTER_FINAL).png
 
@@ -70,3 +79,27 @@ $(TILE)/$(TILE_FINAL).png: $(TILE)/$(TILE_FINAL).def scripts/layout_picture.tcl
 $(CLUSTER)/$(CLUSTER_FINAL).png: $(CLUSTER)/$(CLUSTER_FINAL).def scripts/layout_picture.tcl
 	LEVEL=mxu_cluster STAGE=$(CLUSTER_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
 		< /dev/null > $(CLUSTER)/$(CLUSTER_FINAL).picture.log 2>&1
+
+# Hand-off views of both levels
+TILE_VIEWS = $(FINAL_VIEWS) $(TILE)/final_views/mxu_tile.v.gz
+CLUSTER_VIEWS = $(CLUSTER)/final_views/mxu_cluster.lef \
+	$(foreach corner,SS TT FF,$(CLUSTER)/final_views/mxu_cluster_$(corner).lib) $(CLUSTER)/final_views/mxu_cluster.v.gz
+
+.PHONY: handoff-views
+
+# Compress the netlists without name or time, so that a rebuild gives the same bytes
+$(TILE)/final_views/mxu_tile.v.gz: $(TILE)/$(TILE_FINAL).v
+	mkdir -p $(@D)
+	gzip -n -9 -c $< > $@.part && mv $@.part $@
+
+$(CLUSTER)/final_views/mxu_cluster.v.gz: $(CLUSTER)/$(CLUSTER_FINAL).v
+	mkdir -p $(@D)
+	gzip -n -9 -c $< > $@.part && mv $@.part $@
+
+# Copy the built views into the repository
+# Netlists stay out of the repository: make builds them, and the release record gives their checksums
+handoff-views: $(TILE_VIEWS) $(CLUSTER_VIEWS)
+	mkdir -p views/mxu_tile views/mxu_cluster
+	cp $(filter-out %.v.gz,$(TILE_VIEWS)) views/mxu_tile/
+	cp $(filter-out %.v.gz,$(CLUSTER_VIEWS)) views/mxu_cluster/
+	@echo "handoff-views: views/mxu_tile and views/mxu_cluster written"

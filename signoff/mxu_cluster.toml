@@ -133,6 +133,16 @@ from = ["rst_n", "presetn", "u_regs.u_bridge.*", "u_tap.mbist_start_req*", "u_mb
 modes = ["capture"]
 reason = "scan capture, one pulse of each clock, with the crossings' captures masked by the tester"
 
+# Hand-off views equal to those of this build
+[[rebuilt]]
+committed = "views/mxu_cluster/*.lef"
+built = "build/flow/mxu_cluster/final_views/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_cluster/*.lib"
+built = "build/flow/mxu_cluster/final_views/*.lib"
+
+
 # Bumps on M9 at 50 um pitch, VDD and VSS 25 um apart in x and y. Each bump is a 16 um pad that feeds
 # the straps under it, at three points along each strap (scripts/bumps.py writes this list).
 [power]

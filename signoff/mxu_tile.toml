@@ -47,3 +47,13 @@ reason = "the router's database gets scan flops after the floorplan and chains a
 what = "unread_input"
 names = ["job_entries[6]"]
 reason = "the scale pointers count entries modulo 64, where 64 entries and 0 entries give the same pointer"
+
+# Hand-off views equal to those of this build
+[[rebuilt]]
+committed = "views/mxu_tile/*.lef"
+built = "build/flow/mxu_tile/final_views/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.lib"
+built = "build/flow/mxu_tile/final_views/*.lib"
+
