@@ -335,10 +335,103 @@ proc extract_and_time {} {
 set span_slew_limit 320
 set span_threshold 290
 
-# Round 1: repair timing with the fill taken out, the slow spans repeated
+# Clock leaves whose slowest register clock pin passes threshold at SS
+# Sign-off holds clock-pin slew to 60 ps at TT, which the flow does not time. At SS these pins read 1.36
+# to 1.40 times their TT slew, so a leaf is split from 75 ps at SS.
+proc slow_leaves {threshold} {
+    set leaves {}
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set name [get_full_name $net]
+        if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+            dict set leaves $name $slew
+        }
+    }
+    set found {}
+    dict for {name slew} $leaves {
+        if {$slew >= $threshold} {
+            lappend found [list $name $slew]
+        }
+    }
+    return $found
+}
+
+# Take the heavy loads off each such leaf: each SRAM clock pin (25 fF, three times a leaf's registers
+# together) gets its own copy of the leaf's driver beside it, on the same parent net; a leaf without an
+# SRAM gives the eastern half of its registers to one copy at their centre
+set leaf_splits 0
+proc copy_driver {driver name pins} {
+    set block [ord::get_db_block]
+    set parent [[$driver findITerm A] getNet]
+    set copy leaf_split_$::leaf_splits
+    set copy_net leaf_split_net_$::leaf_splits
+    incr ::leaf_splits
+    make_instance $copy [[$driver getMaster] getName]
+    make_net $copy_net
+    connect_pin [$parent getName] $copy/A
+    connect_pin $copy_net $copy/Y
+    set x 0
+    set y 0
+    foreach sink $pins {
+        lassign $sink iterm sink_x sink_y
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        disconnect_pin $name $pin
+        connect_pin $copy_net $pin
+        incr x $sink_x
+        incr y $sink_y
+    }
+    [$block findNet $copy_net] setSigType CLOCK
+    set inst [$block findInst $copy]
+    $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+    return $copy
+}
+
+proc split_leaves {leaves} {
+    set block [ord::get_db_block]
+    foreach leaf $leaves {
+        lassign $leaf name slew
+        set net [$block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set macros {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macros [list $iterm $x $y]
+            } else {
+                lappend registers [list $iterm $x $y]
+            }
+        }
+        if {[llength $macros]} {
+            foreach macro $macros {
+                set copy [copy_driver $driver $name [list $macro]]
+                puts [format "eco: leaf %s at %.1f ps, SRAM clock pin %s to %s" $name $slew \
+                    [[[lindex $macro 0] getInst] getName] $copy]
+            }
+        } else {
+            set registers [lsort -integer -index 1 $registers]
+            set moved [lrange $registers [expr {[llength $registers] / 2}] end]
+            set copy [copy_driver $driver $name $moved]
+            puts [format "eco: leaf %s at %.1f ps split, %d of %d registers to %s" $name $slew [llength $moved] \
+                [llength $registers] $copy]
+        }
+    }
+}
+
+# Round 1: repair timing with the fill taken out, slow clock leaves split, the slow spans repeated
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+set leaf_slew_threshold 75
+split_leaves [slow_leaves $leaf_slew_threshold]
 if {$level eq "mxu_cluster"} {
     repeat_spans BUFx12f_ASAP7_75t_R [spans_to_split $span_threshold]
 }
@@ -392,6 +485,9 @@ if {$level eq "mxu_cluster"} {
     foreach span [slow_spans $span_slew_limit] {
         puts [format "eco: span over the slew limit, %.1f ps at %s" [lindex $span 1] [lindex $span 0]]
     }
+}
+foreach leaf [slow_leaves $leaf_slew_threshold] {
+    puts [format "eco: clock leaf at %.1f ps or more at SS: %s at %.1f ps" $leaf_slew_threshold {*}$leaf]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
