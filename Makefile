@@ -109,23 +109,16 @@ clean-flow:
 -include tests/tests.mk
 -include scripts/scripts.mk
 
-# Every level to GDS, the sign-off command at both levels side by side, then the own checks and the
-# production tests on the final databases; each part runs even when one before it fails. SIGNOFF_ARGS
-# takes further options of the sign-off command, such as --record.
+# Every level to GDS, the sign-off command at each level, the tile first, since the cluster's levels
+# check reads the tile's passed run, then the own checks and the production tests on the final
+# databases; each part runs even when one before it fails. SIGNOFF_ARGS takes further options of the
+# sign-off command, such as --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: tile-final cluster-final
 	@failed=""; \
-	echo "signoff: mxu_tile and mxu_cluster runs started, logs in build/signoff/*.log"; \
-	mkdir -p build/signoff; \
-	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/mxu_tile.log 2>&1 & \
-	tile=$$!; \
-	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/mxu_cluster.log 2>&1 & \
-	cluster=$$!; \
-	wait $$tile || failed="$$failed mxu_tile"; \
-	tail -3 build/signoff/mxu_tile.log; \
-	wait $$cluster || failed="$$failed mxu_cluster"; \
-	tail -3 build/signoff/mxu_cluster.log; \
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed mxu_tile"; \
+	signoff run signoff/mxu_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed mxu_cluster"; \
 	$(MAKE) --no-print-directory own-checks SCRIPTS_STAGE=$(TILE_FINAL) TILE_VIEWS=$(TILE)/final_views \
 		CLUSTER_NETLIST=$(CLUSTER)/$(CLUSTER_FINAL).v CLUSTER_DB=$(CLUSTER)/$(CLUSTER_FINAL).odb \
 		CLUSTER_DEF=$(CLUSTER)/$(CLUSTER_FINAL).def || failed="$$failed own-checks"; \
