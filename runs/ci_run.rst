@@ -58,3 +58,13 @@ folder that the lock check compares with): ``6 passed, 0 failed`` in 32.4 minute
 cluster's placement, with its regions and links between the bands, took 135 s and
 the early sign-off of both levels 364 s. Later commits change only the README, run
 records and the tools' README, which CI does not run.
+
+Fourth run
+----------
+
+At commit ``56c8688``, in a fresh clone with an empty HOME, beside a whole sign-off run
+of the cluster and the own checks on the same machine: ``6 passed, 0 failed`` in 30.7
+minutes. The bench with its new tests, mutants and coverage took 1,177 s, the cluster's
+placement on the new grid 125 s, the floorplan check with the new bump model 8 s, and
+the early sign-off of both levels 464 s. The lock check could not compare, since the
+clone had no sibling folder with the locked limits.
