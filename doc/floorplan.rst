@@ -26,7 +26,10 @@ the five SRAMs, at 54% utilization:
 to within a row, and the die adds 1.08 um on every side for the pins. The run record
 of the first placement in ``runs/`` gives the current figures (about 141 um on a
 side for 45,000 cells). Repair adds 1 to 2 points of utilization by the end of
-placement, and the check accepts 50 to 62%.
+placement, and the floorplan check holds the placed tile to 50 to 62%. At RTL freeze the outline was locked at 21,500 um2 at most, the die that
+54% gives for the routed tile's 11,254 um2 of cells and macros; the tile's die is
+20,562.7 um2, and the targets check reports the utilization at the floorplan (50.9%,
+54.3% with the scan flops' extra area) and after routing (56.4%).
 
 SRAM row
 ~~~~~~~~
