@@ -58,10 +58,12 @@ with the inverted value.
 
 The layout mode is the one that placement and repair read. It leaves the test pins
 free, so that shift and capture paths are repaired at the core period together with
-the functional ones. The sign-off modes then hold the pins by case analysis. The
-tile's abstract views are written from ``mxu_tile_views.sdc``, which is the layout
-mode without port drivers, because the cluster times its own drivers into the tile
-pins.
+the functional ones. The sign-off modes then hold the pins by case analysis. At the
+cluster it also sets a clock-path slew limit of 60 ps on ``clk``, which the tree
+builder aims at, because sign-off holds clock-pin slew to 60 ps at the typical
+corner, which the flow does not time. The abstract views of both levels are written
+from ``mxu_tile_views.sdc`` and ``mxu_cluster_views.sdc``, which leave out the port
+drivers, because the level above times its own drivers into the pins.
 
 Common settings
 ---------------
