@@ -24,3 +24,9 @@ cluster_route_links ECO in rounds,mxu_cluster,ECO,0.066,0.000,0.019,28 tracks,0,
 cluster_signoff whole run,mxu_cluster,whole sign-off (failed 8 checks),0.000 (latch borrows),0.000,-0.385 in shift,28 tracks,0,119860 die,33378,3.5,cluster_signoff.rst
 cluster_signoff reruns,mxu_cluster,sign-off reruns with --only,0.000 (latch borrows),0.000,0.019,28 tracks,0,119860 die,33815,3.5,cluster_signoff.rst
 tile signoff repeated,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,11254,49626,4.5,tile_route.rst
+cluster_closure new grid and span model,mxu_cluster,ECO,0.000 (latch borrows),0.000,0.011,2 gcells,0,119860 die,32716,3.6,cluster_closure.rst
+cluster_closure leaves of 20 registers,mxu_cluster,detailed route stopped at 4878 violations,0.060 at global route,0.000,0.015 at global route,86 before rerouting,4878,,,,cluster_closure.rst
+cluster_closure SRAM clock pins on own leaf drivers,mxu_cluster,ECO,0.000 (latch borrows),0.000,0.011,2 gcells,0,119860 die,32720,3.6,cluster_closure.rst
+make_signoff tile,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,make_signoff.rst
+make_signoff cluster,mxu_cluster,whole sign-off (levels failed),0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,make_signoff.rst
+make_signoff cluster after the tile,mxu_cluster,whole sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,make_signoff.rst

@@ -1,0 +1,537 @@
+MXU cluster integration
+=======================
+
+You receive the MXU cluster (``mxu_cluster``) as one hardened block, which the chip
+places 512 times. It is 317.088 x 378.0 um, holds four hardened tiles
+(``mxu_tile``, 143.42 x 143.37 um each) and 24 SRAMs, and uses every metal layer
+from M1 to M9: M1 to M7 for its cells and signals, M8 and M9 for its supply grid.
+You connect it through 1,027 signal pins on its four edges and through bumps on
+its M9 straps. Every layer is taken, so plan no chip wiring across it.
+
+The function, the registers and the behaviour at the ports are given in the
+*MXU cluster specification* and the *MXU cluster interface*. The production test
+sequences are in the *Production test hand-off*. This document covers what you
+need to place the block, feed it and close timing around it.
+
+Both levels give SIGNOFF PASS in whole runs of the sign-off command on the layouts
+described here, but no release has been made, so treat the block as signed off and
+not yet released. The figures below come from the whole sign-off runs and the own checks
+of ``make signoff`` on a clean checkout (*Make signoff from a clean checkout*), unless
+another run is named beside them. Limitations are listed at the end.
+
+Hand-off files
+--------------
+
+``make cluster-final`` builds the cluster from a checkout, on the routed tile.
+``make signoff`` also runs the sign-off command and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout, the tile's GDS and the kit's cells merged
+     - ``build/flow/mxu_cluster/9_eco.gds``
+   * - placed and routed design, pins included
+     - ``build/flow/mxu_cluster/9_eco.def``
+   * - netlist
+     - ``build/flow/mxu_cluster/9_eco.v``
+   * - parasitics
+     - ``build/flow/mxu_cluster/9_eco.spef``
+   * - constraints, one file per mode
+     - ``constraints/mxu_cluster_func.sdc``, ``_shift.sdc``, ``_capture.sdc``,
+       ``_mbist.sdc``, each sourcing ``constraints/mxu_cluster.sdc``
+   * - abstract and timing models at SS, TT and FF
+     - ``views/mxu_cluster/``: ``mxu_cluster.lef``, ``mxu_cluster_SS.lib``,
+       ``_TT.lib`` and ``_FF.lib``, written by ``make handoff-views``
+   * - netlist, compressed
+     - ``build/flow/mxu_cluster/final_views/mxu_cluster.v.gz``
+   * - scan chain order
+     - ``runs/scan_chains.txt.gz``
+   * - test vectors
+     - ``make test-vectors``, described in the *Production test hand-off*
+
+The SRAM (``fakeram_256x64``) is the kit's abstract and has no layout, so it stays
+a black box in the GDS. You must merge the layout of the SRAM that the chip uses.
+
+The timing models are written from the routed cluster with the tile's models of the
+same corner and without port drivers, because your drivers are timed into the
+cluster's pins. In the abstract, the supply pins are the strap ends at the west and
+east edges, and M9 is one obstruction over the whole block. The bump sites are
+therefore not in the abstract. Take them from `Supply connection`_.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.192 um rectangle at the die's edge, fixed in place.
+Pin places are set by ``flow/floorplan.py`` (unchanged since commit ``d2ee6f5``)
+and were read from the DEF above. Positions are pin centres, measured from the
+south-west corner: along the north and south edges in x, along the west and east
+edges in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - interfaces
+   * - north
+     - M5
+     - 392
+     - load stream, ``clk`` and ``rst_n``, result stream
+   * - west
+     - M4
+     - 257
+     - pass-through in
+   * - east
+     - M4
+     - 257
+     - pass-through out
+   * - south
+     - M5
+     - 121
+     - APB, JTAG, scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order along the edge
+     - pins
+     - from (um)
+     - to (um)
+     - mean pitch (um)
+   * - north
+     - ``ld_data[0]`` to ``ld_data[255]``
+     - 256
+     - 11.484
+     - 152.604
+     - 0.553
+   * - north
+     - ``ld_last``, ``ld_ready``, ``ld_valid``
+     - 3
+     - 153.180
+     - 154.284
+     - 
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+     - 157.548
+     - 159.564
+     - 
+   * - north
+     - ``res_data[0]`` to ``res_data[127]``
+     - 128
+     - 163.116
+     - 302.460
+     - 1.097
+   * - north
+     - ``res_last``, ``res_ready``, ``res_valid``
+     - 3
+     - 303.564
+     - 305.724
+     - 
+   * - west
+     - ``pt_in_data[0]`` to ``pt_in_data[255]``, then ``pt_in_valid``
+     - 257
+     - 118.716
+     - 238.236
+     - 0.467
+   * - east
+     - ``pt_out_data[0]`` to ``pt_out_data[255]``, then ``pt_out_valid``
+     - 257
+     - 118.716
+     - 238.236
+     - 0.467
+   * - south
+     - ``apb_paddr[0]`` to ``apb_paddr[11]``
+     - 12
+     - 11.628
+     - 29.868
+     - 1.658
+   * - south
+     - ``apb_penable``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``,
+       ``apb_psel``, ``apb_pslverr``
+     - 36
+     - 31.548
+     - 89.628
+     - 1.658
+   * - south
+     - ``apb_pwdata[0]`` to ``apb_pwdata[31]``, ``apb_pwrite``
+     - 33
+     - 91.308
+     - 144.396
+     - 1.658
+   * - south
+     - ``pclk``, ``presetn``
+     - 2
+     - 146.508
+     - 147.708
+     - 
+   * - south
+     - ``jtag_tdi``, ``jtag_tdo``, ``jtag_tms``, ``tck``, ``trst_n``
+     - 5
+     - 152.124
+     - 164.940
+     - 3.2
+   * - south
+     - ``scan_en``
+     - 1
+     - 170.652
+     - 
+     - 
+   * - south
+     - ``scan_in[0]`` to ``scan_in[15]``
+     - 16
+     - 174.828
+     - 237.420
+     - 4.173
+   * - south
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - 16
+     - 241.596
+     - 304.188
+     - 4.173
+
+Every bus runs in bit order, bit 0 at the west or south end. ``pt_in_data[i]`` and
+``pt_out_data[i]`` stand at the same height, centred on the horizontal channel
+between the tiles, so clusters placed side by side in one orientation line up bit
+for bit. The chip's wiring between neighbors has not been checked.
+
+In the DEF, the ``VDD`` and ``VSS`` pins are the ends of the M1, M2, M6 and M8 straps
+at the west and east edges. The supply does not enter there. It enters through the
+bumps on the M9 straps, described next.
+
+Supply connection
+-----------------
+
+The chip's bumps land on the cluster's M9 straps. VDD and VSS bumps each lie on a
+50 um grid, and the two grids are 25 um apart in x and in y. Each bump is a 16 um
+pad on the M9 straps under it. The cluster draws the straps only, so the pad and the
+bump belong to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - columns (x, um)
+     - rows (y, um)
+     - bumps
+   * - VSS
+     - 11.7 to 311.7, every 50 (7 columns)
+     - 12.5 to 362.5, every 50 (8 rows)
+     - 56
+   * - VDD
+     - 36.7 to 286.7, every 50 (6 columns)
+     - 37.5 to 337.5, every 50 (7 rows)
+     - 42
+
+The bump sites are also listed, with the points at which sign-off feeds them, in
+the ``[power]`` table of ``signoff/mxu_cluster.toml``. If the outline changes,
+``scripts/bumps.py`` writes that list again from the placed grid.
+
+The grid under the bumps is built by ``flow/power_mxu_cluster.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - direction
+     - place
+   * - M9
+     - four 1.8 um straps, 4 um apart, under each bump column, one net per column
+     - north to south
+     - at the column's x -6, -2, +2 and +6 um, from y = 0.9 to 374.7 um (VSS)
+       or 3.9 to 377.7 um (VDD)
+   * - M8
+     - 1.8 um straps every 3 um, VDD and VSS in turn
+     - west to east
+     - across the whole die
+   * - M7
+     - 0.544 um straps every 3.6 um, VDD and VSS in turn
+     - north to south
+     - across the whole die, landing on the tiles' M6 supply pins and the top's
+       M6 straps
+   * - V6 to V8
+     - full via arrays at every crossing of two straps of one net
+     - 
+     - V6 at a cut pitch of 0.078 um and V8 at 0.114 um
+
+The easternmost VSS column (x = 311.7 um) has three straps, because its fourth would
+cross the die's edge. The budget behind the grid and its trials are in *Floorplan,
+power grid and scan*, section *Power grid*.
+
+The drop limit of the specification is 3% per rail from the bumps, at 1.25 times
+the power of sustained full-rate FP4 with each SRAM at 1.5 mW. The tile takes 0.75%
+of it and the cluster's top 2.25%. Sign-off measures the drop at the workload's own
+power against 1.8% for the cluster and 0.6% for the tile. The drop in the bumps and
+the package above them is not part of this budget.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - serves
+   * - ``clk``
+     - 1,111 ps (900 MHz), 10 ns in scan shift
+     - north, 157.548 um
+     - streams, pass-through bus, scan, all job logic
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - south, 146.508 um
+     - APB port
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - south, 161.724 um
+     - JTAG port
+
+``pclk`` and ``tck`` are asynchronous to ``clk`` and to each other. In scan shift
+the tester drives ``clk`` and ``pclk`` at 10 ns in phase. Every clock has 30 ps of
+setup and 8 ps of hold uncertainty in the constraints.
+
+``clk`` reaches the cluster's port registers 487 to 522 ps after its pin at SS, with
+a skew of 35 ps (own targets check); its mean arrival at the registers is 495 ps at
+SS, 380 ps at TT and 315 ps at FF. ``pclk`` and ``tck`` reach their registers at about
+73 and 66 ps at SS (sign-off's ``clocks`` check, rerun of commit ``c90dd98``).
+
+Port budgets
+------------
+
+The budgets are the outside share of each cycle, given in the constraint files and
+in the ``[[timing.port]]`` entries of the sign-off configuration. Every budget counts
+from the mean clock arrival at the cluster's registers (``at_mean_arrival`` of the
+sign-off command), not from the clock pin. Your side must therefore be clocked so
+that its registers see the edge when the cluster's registers do, about 0.5 ns after
+the edge at the cluster's ``clk`` pin. The budgets then hold as written.
+
+.. list-table:: Outside delay, maximum, for inputs and outputs alike
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional, scan capture, MBIST
+     - scan shift
+   * - ``ld_*``
+     - ``clk``
+     - 600 ps of 1,111 ps
+     - 600 ps of 10 ns
+   * - ``res_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``pt_in_*``, ``pt_out_*``
+     - ``clk``
+     - 390 ps
+     - 390 ps
+   * - ``scan_*``
+     - ``clk``
+     - 111 ps (10% of the period)
+     - 4 ns (40% of the period)
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns of 10 ns
+     - 4 ns
+   * - ``jtag_*``
+     - ``tck``
+     - 18 ns of 40 ns, ``jtag_tdo`` launched on the falling edge
+     - 18 ns
+
+Every minimum delay is 0. An input may change at the mean clock arrival but not
+before it, and an output does not change before it. Every input is timed as driven by
+``BUFx4_ASAP7_75t_R`` and every output as loading 5 fF, so drive the inputs at least
+that strongly and load the outputs no more.
+
+The resets ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous. Inside the cluster
+each is bounded to 1,111 ps from its pin and has no hold check. ``scan_en`` is held
+low by case analysis in the functional, capture and MBIST modes, and high in shift.
+
+The mode files set the clocks and the case analysis and then source
+``constraints/mxu_cluster.sdc`` by a path relative to the repository. That file
+sources ``sdc.tcl`` of the sign-off installation for ``at_mean_arrival``. To read the
+constraints in your own tool, you need that file or an equivalent reference to the
+mean clock arrival. The exceptions and their reasons are in *Timing constraints*,
+section *Exceptions*.
+
+Pass-through bus
+----------------
+
+The neighbor's bus (``pt_in_valid``, ``pt_in_data[255:0]``) enters at the west edge
+and leaves as ``pt_out_valid``, ``pt_out_data[255:0]`` at the east edge exactly two
+``clk`` cycles later, on every bit. The requirement allows at most three cycles,
+equal on every bit. ``rtl/mxu_passthru.sv`` holds two plain flop stages with no
+enable and no reset: stage A stands at the west edge in the row of its pin, stage B
+at the east edge in the row of its pin. The bus crosses the die once, from A to B
+through the horizontal channel, within one cycle. Because the stages have no reset,
+the bus keeps flowing through every reset of the cluster.
+
+The equality is checked in simulation:
+
+* The cluster testbench (``tb/mxu_tb_drivers.svh``, its neighbor bus block)
+  compares all 257 output bits with the inputs of two cycles earlier on every
+  ``clk`` cycle, in every run of the bench. The ``workload``, ``stalls``,
+  ``resets``, ``passthru``, ``mbist`` and ``tap`` runs drive random traffic, and
+  the ``passthru`` run keeps its traffic going through each reset alone and all
+  at once.
+* The unit testbench ``tests/topctl/passthru_tb.sv`` (run ``passthru`` of
+  ``tests/topctl/run_units.py``) compares every bit over 2,000 random cycles.
+
+Sign-off's ``bench`` check runs the cluster bench on the RTL, and its ``gatesim``
+check runs all twelve bench runs, ``passthru`` among them, on the synthesized and the
+final netlists; both passed in *Make signoff from a clean checkout*. No static check (timing or layout) compares the latency of the bits. ``scripts/check_floorplan.py`` checks only that
+each stage A flop stands at the west edge and each stage B flop at the east edge,
+beside its pins.
+
+Both stages are scan flops on the chains. While the cluster is in scan test,
+``pt_out_*`` carries scan data and not the neighbor's bus.
+
+Resets
+------
+
+``rst_n``, ``presetn`` and ``trst_n`` are asynchronous active-low inputs, and each
+clock must run while its reset is asserted. At power-up assert all three together,
+with the clocks running, and hold ``rst_n`` for at least 8 ``pclk`` cycles and 24
+``clk`` cycles, so that the APB bridge has settled before the core reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock, entry
+     - resets
+   * - ``rst_n``
+     - ``clk``, two-flop synchronizer, synchronous reset inside
+     - jobs, load descriptors, activation and result buffers, results and the
+       registers, and it stops a running MBIST without done
+   * - ``presetn``
+     - ``pclk``, two-flop synchronizer, synchronous reset inside
+     - the ``pclk`` side of the APB bridge
+   * - ``trst_n``
+     - ``tck``, asynchronous reset flops in the TAP
+     - the TAP to Test-Logic-Reset with IDCODE selected, and TESTSETUP, which
+       ends scan mode (a running MBIST finishes)
+
+The pass-through stages are not reset. What the ports show during and after each
+reset alone is in the *MXU cluster interface*, section *Resets*. The sign-off
+configuration takes ``trst_n`` as released while ``tck`` is stopped, because the TAP's
+flops leave reset without a synchronizer.
+
+Test modes
+----------
+
+The cluster has no boundary-scan register, because it has no pads. Its TAP follows
+IEEE 1149.1 with a 4-bit instruction register and sits on the chip's JTAG daisy
+chain. Each cluster adds 4 bits to the chain's instruction length and 1 bit in
+BYPASS. ``jtag_tdo`` is driven low outside Shift-IR and Shift-DR, never left
+floating. Every copy returns the same IDCODE, 0x14D5_8001, so the copies cannot be
+told apart by IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - entry
+     - clocks
+   * - functional
+     - ``scan_en`` low and TESTSETUP bit 0 clear, as after ``trst_n``
+     - ``clk`` at 1,111 ps
+   * - scan shift
+     - TESTSETUP bit 0 (``scan_mode``) set through the TAP, then ``scan_en`` high
+     - ``clk`` and ``pclk`` at 10 ns in phase
+   * - scan capture
+     - ``scan_mode`` set, ``scan_en`` low
+     - ``clk`` at 1,111 ps
+   * - MBIST
+     - TAP instruction MBIST, start bit updated from 0 to 1, cluster idle
+     - ``clk`` at 1,111 ps
+
+``scan_mode`` holds every SRAM chip enable low and the APB and MBIST handshakes
+inactive. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
+2,701 flops each (*Own checks on the final netlists*). The sequences for test-mode
+entry, scan, MBIST and the TAP checks, with their expected results, are in the
+*Production test hand-off*, sections *Test-mode entry and scan*, *MBIST* and
+*TAP registers*. Keep ``scan_en`` low in functional operation.
+
+Power and drop
+--------------
+
+Power is taken at the specification's slow corner (SS, 0.63 V, 100 C). The SRAM has a
+typical view only, so every figure that includes it is an estimate. The workload is
+the bench's ``workload`` run, sustained full-rate FP4 (256 products per cycle per
+cluster), over its steady window from 3,797.3 to 6,074.7 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cluster power
+     - tile power
+     - drop per rail
+     - limit
+   * - workload, sign-off
+     - 127.6 mW (21.84 mW in the top)
+     - 26.45 mW
+     - cluster VDD 0.85%, VSS 0.96%; tile 0.29%
+     - cluster 1.8%, tile 0.6%
+   * - 1.25 x full-rate FP4, each SRAM at 1.5 mW, own drop check
+     - 146.25 mW
+     - 31.13 mW
+     - cluster VDD 0.83%, VSS 0.46%; tile 0.49%; together VDD 1.32%, VSS 0.96%
+     - cluster 2.25%, tile 0.75%, together 3%
+
+Both analyses feed each bump at the same points: three along each M9 strap under its
+16 um pad.
+
+Timing and size
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cluster setup, every mode at SS
+     - met, +0.3 ps, the worst end a scan lockup latch that borrows
+   * - cluster hold, every mode at FF
+     - +10.4 ps
+   * - flat timing across tiles and top, every mode
+     - setup met, hold +10.4 ps
+   * - tile setup and hold, routed
+     - +61.6 ps, +9.8 ps
+   * - clock-pin slew at TT, cluster and tile
+     - 35.5 ps and 46.7 ps (limit 60 ps)
+   * - routed cells
+     - 32,720 in the top, 49,626 a tile (without tap and fill cells)
+   * - SLVT share
+     - 4.4% of all cells
+   * - cluster routing
+     - 2 gcells of global overflow, no detailed routing violation
+
+Known limitations
+-----------------
+
+Nothing stands in ``signoff/pending``. The tile and the cluster each give SIGNOFF PASS
+(*Make signoff from a clean checkout*), and the own checks and production tests pass on
+the same databases. No ``signoff run --release`` has been made.
+
+Other limitations:
+
+* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random.
+* Hold buffers: 4,233 in the top, 82% of them on the input ports ``pt_in_data`` and
+  ``ld_data``, whose registers are clocked about 40 ps after the mean arrival that
+  the port budgets count from (*Cluster closure*).
+* The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
+  derate, and figures that rest on it are estimates.
+* The abstract carries no bump sites.
+* ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
+  the neighbor's data in scan shift or capture.
+* APB write data bits 31 to 25 are not stored by any register.
+* The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
+  45,251 and 17,234 at synthesis (*Synthesis of both levels*), where the reason is
+  given by unit.

@@ -10,42 +10,44 @@ SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed cluster](doc/mxu_cluster_routed.png)
 
-The picture is the routed cluster (run `cluster_route_links`): the four tiles in a
-2 x 2 array, the top SRAMs at the two ends of the north band, and the links between
-the bands running north to south on M7 over the tiles. `doc/mxu_tile_routed.png`
-shows the routed tile.
+The picture is the routed cluster of commit `c7248c3`: the four tiles in a 2 x 2
+array, the top SRAMs at the two ends of the north band, and the links between the
+bands running north to south on M7 over the tiles. `doc/mxu_tile_routed.png` shows
+the routed tile.
 
 ## Targets and results
 
-The design is **not signed off**. The tile is routed and its whole sign-off run
-gives SIGNOFF PASS. The cluster is routed to GDS; its first whole sign-off run gave
-SIGNOFF FAIL on eight checks, five of which were fixed after it and pass in reruns
-with `--only`. The three left (slew at two pins, the static drop and clock-pin slew)
-stand in `signoff/pending`. The figures below come from the runs named in the last
-column, each recorded in `runs/` with its commit: the bench figures from CI at commit
-`d8719ed`, the tile's route and sign-off from the stage scripts of commit `a2a2b99`
-(its sign-off run repeated on the rebuilt tile at commit `d2ee6f5`, with the same
-figures), the cluster's whole sign-off run on the layout of commit `76910b0`, and the
-cluster's reruns and own checks on the layout of commit `1056f41`.
+Both levels are **signed off**: the tile and the cluster each give SIGNOFF PASS in a
+whole run of the sign-off command in every mode (func, shift, capture, mbist), setup at
+SS and hold at FF, on the layouts of commit `c7248c3`, built by `make signoff` from a
+clean checkout, and the own checks and production tests pass on the same databases
+(`runs/make_signoff.rst`). In that `make signoff` the cluster's run failed only its
+levels check, because the two runs went side by side and the tile's passed run did not
+exist yet; the recipe now runs the tile first, and the cluster's whole run, repeated
+after the tile's, passed. No release run has been made.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
-| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles (upper bound, polled) | bench `mbist` |
-| tile setup at SS, 1.111 ns | slack >= 0 | +61.6 ps, sign-off, routed | `tile_route` |
-| tile hold at FF | slack >= 0 | +9.8 ps, sign-off, routed | `tile_route` |
-| cluster setup and hold, every mode and corner | slack >= 0 | met (sign-off rerun; hold +19.1 ps) | `cluster_signoff` |
-| cluster slew limit | 320 ps | 2 pins over at SS, 340 and 334 ps | `cluster_signoff` |
-| cluster clock-pin slew at TT | 60 ps | 70 of 5,547 pins over, worst 82.8 ps | `cluster_signoff` |
-| cluster routing | no overflow, no violation | 28 tracks of global overflow, no detailed-routing violation | `cluster_route_links` |
-| SLVT share | at most 32% of cells | 4.4% of 232,319 cells (tile 4.5%, top 3.5%) | `own_checks_final` |
-| tile shape | near-square, 54% | 143.42 x 143.37 um, 56.4% | `own_checks_final` |
-| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `own_checks_final` |
-| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | own check: tile 0.49%, cluster VDD 2.05%, together 2.54% (16 um bump pads) | `own_checks_final` |
-| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 4.73%, VSS 2.96% | `tile_route`, `cluster_signoff` |
-| scan chains | 16, within 2% of the longest | 2,699 to 2,701 flops (0.07%), shifted on the final netlists | `own_checks_final` |
-| flat timing, every mode | slack >= 0 | met; hold +13.5 ps | `own_checks_final` |
-| cells | about 26,000 a tile, 14,000 in the top | 45,251 a tile and 17,234 in the top at synthesis; 49,626 and 33,815 routed | `synthesis`, `own_checks_final` |
+| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `make test-netlist` |
+| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after `trst_n` and after Test-Logic-Reset | `make test-netlist` |
+| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +61.6 ps, +9.8 ps | `make_signoff` |
+| cluster setup at SS and hold at FF, every mode | slack >= 0 | +0.3 ps (a lockup latch that borrows), +10.4 ps | `make_signoff` |
+| flat timing across the levels, every mode | slack >= 0 | setup met, hold +10.4 ps | `make_signoff` |
+| slew limit | 320 ps | tile 196 ps, cluster 290.5 ps | `make_signoff` |
+| clock-pin slew at TT | 60 ps | tile 46.7 ps, cluster 35.5 ps | `make_signoff` |
+| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.49%; cluster VDD 0.83%, VSS 0.46%; together 1.32% and 0.96% | `make_signoff` |
+| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.96% | `make_signoff` |
+| cluster routing | no overflow, no violation | 2 gcells of global overflow, no detailed-routing violation | `cluster_closure` |
+| SLVT share | at most 32% of cells | 4.4% of 231,220 cells (tile 4.5%, top 3.6%) | `make_signoff` |
+| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.4% routed | `make_signoff` |
+| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `make_signoff` |
+| scan chains | 16, within 2% of the longest | 2,699 to 2,701 flops (0.07%), shifted on the final netlists, directly and through the TAP | `make_signoff` |
+| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,226 in the top at synthesis; 49,626 and 32,720 routed | `synthesis`, `make_signoff` |
+
+The figures come from `make signoff` on a clean checkout of commit `c7248c3` and the
+cluster's whole run after it (`runs/make_signoff.rst`); later commits change no input
+of the layouts. `runs/signoff.csv` holds the recorded figures.
 
 ## What is closed and what is open
 
@@ -55,32 +57,27 @@ Closed:
   its own tests.
 - RTL of every unit, and a self-checking cluster testbench of twelve runs that
   passes in the sign-off command's bench, coverage and mutant checks at both
-  levels. The RTL is frozen at commit `2e63a97` (see the specification).
-- Constraints for every mode at both levels, synthesis, floorplan, power grid,
-  scan flop swap, chains stitched in placement order with lockup latches, and
-  placement of both levels with setup met.
-- The tile through clock tree, routing, fill and GDS, with its LEF and a Liberty
-  view for each corner, signed off by a whole run of the sign-off command
-  (SIGNOFF PASS).
-- The cluster through clock tree, routing, an ECO stage, fill and GDS, with no
-  routing violation (`runs/cluster_route_links.rst`).
-- The own checks on the final netlists of both levels: scan shift through every
-  chain, with the chain order written out as the hand-off file
-  (`runs/scan_chains.txt.gz`), four-state reset, flat timing, the drop at the
-  requirement's case and the remaining targets (`runs/own_checks_final.rst`).
-  IDCODE and MBIST on the final netlists ran in sign-off's gatesim.
+  levels; the surviving mutants are argued equivalent in
+  `runs/mutant_survivors.rst`. The RTL is frozen at commit `2e63a97`.
+- Constraints for every mode at both levels, synthesis, floorplan, a power grid
+  designed from a drop budget (`doc/floorplan.rst`), scan with lockup latches,
+  placement, clock tree, routing, an ECO stage, fill and GDS at both levels.
+- Whole sign-off runs of both levels: SIGNOFF PASS (tile 28 checks, cluster 29).
+- The own checks on the final databases (scan shift through every chain, four-state
+  reset, flat timing, the drop at the requirement's case, the targets) and the
+  production tests on the final netlists (TAP, MBIST with a stuck cell in one macro
+  at a time, scan through the TAP, from one vector file; `doc/test_handoff.rst`).
+- Hand-off views: LEF and Liberty of both levels in `views/`, compared by sign-off
+  with the build; integration notes in `doc/integration.rst`.
 
-Open (`signoff/pending`, `runs/cluster_signoff.rst`):
+Open:
 
-- Cluster static drop in sign-off: VDD 4.73% and VSS 2.96% against 1.8%. The
-  top's M8 and M9 straps are at their 2 um limit, and each bump is one source
-  point; the grid needs more straps between the bumps and the tiles.
-- Cluster slew at two span repeaters' inputs (340 ps against 320), and clock-pin
-  slew at TT in the north band's east end.
-- No whole sign-off run yet on the cluster's present layout: the fixes above were
-  rerun with `--only` (equiv, rtl, structure, crossings, electrical, slack, clocks,
-  ir), and drc, lvs, gatesim and the rest last ran on the layout before the last ECO
-  change.
+- 82% of the top's 4,233 hold buffers sit on the input ports `pt_in_data` and
+  `ld_data`, whose registers are clocked about 40 ps after the mean arrival that
+  the port budgets count from (`runs/cluster_closure.rst`); a tree that clocks them
+  early was not tried.
+- No `signoff run --release` has run yet, so there is no release.
+- CI takes about 31 minutes against the 20 it aims at.
 - The tile is 45,000 cells against the 26,000 estimated; the reason, by unit,
   is in `runs/synthesis.rst`.
 
@@ -102,7 +99,10 @@ the floorplan and scan target check and the early sign-off of both levels.
 | `make tile-final` | the tile's clock tree, routing, fill, GDS and views |
 | `make cluster-final` | the cluster's clock tree, routing, ECO stage, fill and GDS, on the routed tile's views |
 | `make own-checks` | scan shift through every chain, four-state reset, flat timing, drop at the requirement's case, remaining targets |
-| `make signoff` | both levels to GDS, the sign-off command at each level, and the own checks on the final databases |
+| `make test-netlist` | TAP, MBIST and scan through the TAP on the final netlists, replayed from one vector file |
+| `make handoff-views` | copies the built LEF and Liberty views of both levels into `views/` |
+| `make cell-classes` | the top's added cells by class and its hold buffers by path |
+| `make signoff` | both levels to GDS, the sign-off command at the tile and then the cluster, the own checks and the production tests; `SIGNOFF_ARGS=--record` records the figures |
 
 The build writes into `build/`, which may be a link to a cache folder.
 
@@ -122,5 +122,8 @@ in `tools/`, whose `README.rst` gives their versions and the tool of each step.
 | `doc/interface.rst` | ports and registers, enough to verify from |
 | `doc/design_review.rst` | faults found in the plan, their fixes and covering tests |
 | `doc/constraints.rst` | modes, clocks, port budgets and exceptions |
-| `doc/floorplan.rst` | floorplan, power grid and scan of both levels |
+| `doc/floorplan.rst` | floorplan, power grid and its drop budget, and scan of both levels |
+| `doc/integration.rst` | pins, supply, clocks, budgets, resets, test modes and limitations, for chip integration |
+| `doc/test_handoff.rst` | test-mode entry, scan, MBIST and TAP sequences, and the vector file |
+| `views/README.rst` | the hand-off views and how they are rebuilt |
 | `runs/` | the run table (`runs.csv`) and a record of each deciding run |
