@@ -146,6 +146,7 @@ clocks the port registers early would remove them; it was not tried.
 What was not checked
 --------------------
 
-The leaf split was judged with the router's timer at TT, not by sign-off; the whole
-runs below judge it. The second tree trial was stopped in detailed routing, so its
+The leaf drivers for the SRAM pins were judged with the router's timer at TT; the
+whole runs of ``runs/make_signoff.rst`` then read 35.5 ps at TT, and the drop and slew
+figures given there. The second tree trial was stopped in detailed routing, so its
 drop and slew were not measured.
