@@ -96,10 +96,24 @@ $(CLUSTER)/final_views/mxu_cluster.v.gz: $(CLUSTER)/$(CLUSTER_FINAL).v
 	mkdir -p $(@D)
 	gzip -n -9 -c $< > $@.part && mv $@.part $@
 
-# Copy the built views into the repository
+# Hand-off copies of the views without the tool's header line, which names the tool that wrote them
+HANDOFF_VIEWS = $(patsubst $(TILE)/final_views/%,$(TILE)/handoff/%,$(filter-out %.v.gz,$(TILE_VIEWS))) \
+	$(patsubst $(CLUSTER)/final_views/%,$(CLUSTER)/handoff/%,$(filter-out %.v.gz,$(CLUSTER_VIEWS)))
+
+$(TILE)/handoff/%: $(TILE)/final_views/%
+	mkdir -p $(@D)
+	grep -v 'generated-by: ' $< > $@
+
+$(CLUSTER)/handoff/%: $(CLUSTER)/final_views/%
+	mkdir -p $(@D)
+	grep -v 'generated-by: ' $< > $@
+
+tile-final cluster-final: $(HANDOFF_VIEWS)
+
+# Copy the hand-off views into the repository
 # Netlists stay out of the repository: make builds them, and the release record gives their checksums
-handoff-views: $(TILE_VIEWS) $(CLUSTER_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	mkdir -p views/mxu_tile views/mxu_cluster
-	cp $(filter-out %.v.gz,$(TILE_VIEWS)) views/mxu_tile/
-	cp $(filter-out %.v.gz,$(CLUSTER_VIEWS)) views/mxu_cluster/
+	cp $(filter $(TILE)/%,$(HANDOFF_VIEWS)) views/mxu_tile/
+	cp $(filter $(CLUSTER)/%,$(HANDOFF_VIEWS)) views/mxu_cluster/
 	@echo "handoff-views: views/mxu_tile and views/mxu_cluster written"

@@ -136,11 +136,11 @@ reason = "scan capture, one pulse of each clock, with the crossings' captures ma
 # Hand-off views equal to those of this build
 [[rebuilt]]
 committed = "views/mxu_cluster/*.lef"
-built = "build/flow/mxu_cluster/final_views/*.lef"
+built = "build/flow/mxu_cluster/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/mxu_cluster/*.lib"
-built = "build/flow/mxu_cluster/final_views/*.lib"
+built = "build/flow/mxu_cluster/handoff/*.lib"
 
 
 # Bumps on M9 at 50 um pitch, VDD and VSS 25 um apart in x and y. Each bump is a 16 um pad that feeds

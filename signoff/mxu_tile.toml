@@ -51,9 +51,9 @@ reason = "the scale pointers count entries modulo 64, where 64 entries and 0 ent
 # Hand-off views equal to those of this build
 [[rebuilt]]
 committed = "views/mxu_tile/*.lef"
-built = "build/flow/mxu_tile/final_views/*.lef"
+built = "build/flow/mxu_tile/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/mxu_tile/*.lib"
-built = "build/flow/mxu_tile/final_views/*.lib"
+built = "build/flow/mxu_tile/handoff/*.lib"
 
