@@ -122,3 +122,6 @@ Both levels therefore give SIGNOFF PASS in whole runs on the layouts of commit
 ``c7248c3``, which later commits leave unchanged (they change the run records, the
 documents, the order of the sign-off runs in ``make signoff`` and the cell-class
 script). ``runs/signoff.csv`` holds the figures of the tile's run and of this run.
+Commit ``1dd10ca`` then took the writing tool's header line out of the committed views
+and points the ``rebuilt`` check at copies built without it; that check, rerun with
+``--only rebuilt``, passes at both levels.
