@@ -125,3 +125,15 @@ script). ``runs/signoff.csv`` holds the figures of the tile's run and of this ru
 Commit ``1dd10ca`` then took the writing tool's header line out of the committed views
 and points the ``rebuilt`` check at copies built without it; that check, rerun with
 ``--only rebuilt``, passes at both levels.
+
+Tile release run
+----------------
+
+``signoff run signoff/mxu_tile.toml --release`` ran in the project's own folder on the
+same tile layout (configuration of commit ``33171d5``, before the views' header change):
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The cluster's release run was not made.

@@ -24,7 +24,7 @@ clean checkout, and the own checks and production tests pass on the same databas
 (`runs/make_signoff.rst`). In that `make signoff` the cluster's run failed only its
 levels check, because the two runs went side by side and the tile's passed run did not
 exist yet; the recipe now runs the tile first, and the cluster's whole run, repeated
-after the tile's, passed. No release run has been made.
+after the tile's, passed. The tile's `--release` run passed; the cluster's has not been made.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -76,7 +76,7 @@ Open:
   `ld_data`, whose registers are clocked about 40 ps after the mean arrival that
   the port budgets count from (`runs/cluster_closure.rst`); a tree that clocks them
   early was not tried.
-- No `signoff run --release` has run yet, so there is no release.
+- The cluster's `signoff run --release` has not been made, so there is no release.
 - CI takes about 31 minutes against the 20 it aims at.
 - The tile is 45,000 cells against the 26,000 estimated; the reason, by unit,
   is in `runs/synthesis.rst`.
