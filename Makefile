@@ -125,3 +125,16 @@ signoff: tile-final cluster-final
 	$(MAKE) --no-print-directory test-netlist || failed="$$failed test-netlist"; \
 	echo "signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Release record: checksums of the GDS, DEF, netlists, views and parasitics that the release runs
+# read and wrote, from their reports (RELEASE_RUNS lists LEVEL=RUN_DIR pairs); release-check compares
+# a rebuild and its sign-off runs with the committed record.
+RELEASE_RECORD ?= runs/release_1.0.csv
+RELEASE_RUNS ?=
+.PHONY: release-record release-check
+release-record:
+	@test -n "$(RELEASE_RUNS)" || { echo "release-record: give RELEASE_RUNS=LEVEL=RUN_DIR ..."; exit 1; }
+	python3 scripts/release_record.py write $(RELEASE_RECORD) $(RELEASE_RUNS)
+release-check:
+	@test -n "$(RELEASE_RUNS)" || { echo "release-check: give RELEASE_RUNS=LEVEL=RUN_DIR ..."; exit 1; }
+	python3 scripts/release_record.py check $(RELEASE_RECORD) $(RELEASE_RUNS)
