@@ -68,3 +68,17 @@ minutes. The bench with its new tests, mutants and coverage took 1,177 s, the cl
 placement on the new grid 125 s, the floorplan check with the new bump model 8 s, and
 the early sign-off of both levels 464 s. The lock check could not compare, since the
 clone had no sibling folder with the locked limits.
+
+Fifth run
+---------
+
+``.ci/run`` now runs its two groups side by side: the test command, and the layout
+steps through placement with their checks. At commit ``0f0d947``, in a fresh clone
+with an empty HOME and an environment cleared of all but ``PATH``, beside a
+``make signoff`` of four threads on the same machine: ``6 passed, 0 failed`` in 20.2
+minutes (1,210 s). The test command took 1,210 s (bench 312 s, coverage 335 s and
+mutants 972 s into the cluster's run); the layout group ended after 668 s (tile placed
+41 s, equivalence 20 s, cluster placed 130 s, floorplan and scan targets 10 s, early
+sign-off of both levels 467 s at five jobs each). The test command alone now sets
+CI's time. The lock check could not compare, since the clone had no sibling folder
+with the locked limits.
