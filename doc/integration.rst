@@ -51,6 +51,16 @@ Hand-off files
    * - test vectors
      - ``make test-vectors``, described in the *Production test hand-off*
 
+``make handoff`` gathers the hand-off of both levels in ``build/handoff``: for each
+level the GDS, LEF, Liberty at SS, TT and FF, the compressed netlist and the router's
+parasitics; the SDC of each mode with each level's common SDC in ``constraints/``,
+from where the mode files source it; the scan chain order and the vector file in
+``test/``; and ``MANIFEST.sha256`` with the checksum of each file. The common SDCs
+source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, as the
+*Port budgets* section below says. The GDS and SPEF carry the date on which they were
+written; the release record gives checksums without those dates, so that a rebuild
+can be compared with the release (``make release-check``).
+
 The SRAM (``fakeram_256x64``) is the kit's abstract and has no layout, so it stays
 a black box in the GDS. You must merge the layout of the SRAM that the chip uses.
 

@@ -117,3 +117,26 @@ handoff-views: $(HANDOFF_VIEWS)
 	cp $(filter $(TILE)/%,$(HANDOFF_VIEWS)) views/mxu_tile/
 	cp $(filter $(CLUSTER)/%,$(HANDOFF_VIEWS)) views/mxu_cluster/
 	@echo "handoff-views: views/mxu_tile and views/mxu_cluster written"
+
+# The hand-off package of both levels in one folder: GDS, LEF, Liberty per corner, netlist, the
+# router's parasitics, the SDC of each mode with the level's common SDC that it sources by the path
+# constraints/ from the package's folder, and the cluster's scan chain order and test vectors, with
+# a SHA-256 manifest. GDS and SPEF carry their dates; the release record gives date-free sums.
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) $(TILE)/final_views/mxu_tile.v.gz $(CLUSTER)/final_views/mxu_cluster.v.gz \
+		$(TILE)/$(TILE_FINAL).gds $(TILE)/$(TILE_FINAL).spef $(CLUSTER)/$(CLUSTER_FINAL).gds \
+		$(CLUSTER)/$(CLUSTER_FINAL).spef test-vectors
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/mxu_tile $(HANDOFF_DIR)/mxu_cluster $(HANDOFF_DIR)/constraints \
+		$(HANDOFF_DIR)/test
+	cp $(filter $(TILE)/%,$(HANDOFF_VIEWS)) $(TILE)/final_views/mxu_tile.v.gz $(HANDOFF_DIR)/mxu_tile/
+	cp $(TILE)/$(TILE_FINAL).gds $(HANDOFF_DIR)/mxu_tile/mxu_tile.gds
+	cp $(TILE)/$(TILE_FINAL).spef $(HANDOFF_DIR)/mxu_tile/mxu_tile.spef
+	cp $(filter $(CLUSTER)/%,$(HANDOFF_VIEWS)) $(CLUSTER)/final_views/mxu_cluster.v.gz $(HANDOFF_DIR)/mxu_cluster/
+	cp $(CLUSTER)/$(CLUSTER_FINAL).gds $(HANDOFF_DIR)/mxu_cluster/mxu_cluster.gds
+	cp $(CLUSTER)/$(CLUSTER_FINAL).spef $(HANDOFF_DIR)/mxu_cluster/mxu_cluster.spef
+	cp $(foreach level,mxu_tile mxu_cluster,$(foreach mode,func shift capture mbist,constraints/$(level)_$(mode).sdc) \
+		constraints/$(level).sdc) $(HANDOFF_DIR)/constraints/
+	cp $(TEST_OUT)/scan_chains.txt $(TEST_OUT)/test_vectors.txt $(TEST_OUT)/test_vectors.json $(HANDOFF_DIR)/test/
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR)"
