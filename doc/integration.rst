@@ -13,11 +13,12 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-Both levels give SIGNOFF PASS in whole runs of the sign-off command on the layouts
-described here, but no release has been made, so treat the block as signed off and
-not yet released. The figures below come from the whole sign-off runs and the own checks
-of ``make signoff`` on a clean checkout (*Make signoff from a clean checkout*), unless
-another run is named beside them. Limitations are listed at the end.
+This document describes release 1.0 (commit ``88c0640``): both levels give SIGNOFF
+PASS in their ``signoff run --release`` runs and in the whole runs of ``make signoff``
+before them, on one build from a clean checkout (*Release 1.0*). The figures below come
+from those runs and the own checks of that ``make signoff``, which gave the same figures
+as the earlier one recorded in *Make signoff from a clean checkout*, unless another run
+is named beside them. Limitations are listed at the end.
 
 Hand-off files
 --------------
@@ -527,21 +528,30 @@ Known limitations
 -----------------
 
 Nothing stands in ``signoff/pending``. The tile and the cluster each give SIGNOFF PASS
-(*Make signoff from a clean checkout*), and the own checks and production tests pass on
-the same databases. No ``signoff run --release`` has been made.
+in their release runs (*Release 1.0*), and the own checks and production tests pass on
+the same databases.
 
 Other limitations:
 
-* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random.
+* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random; a second
+  draw (``--seed 2``) also passed (*Release 1.0*). How far the two draws overlap was
+  not counted, and the other windows have not been checked.
 * Hold buffers: 4,233 in the top, 82% of them on the input ports ``pt_in_data`` and
   ``ld_data``, whose registers are clocked about 40 ps after the mean arrival that
   the port budgets count from (*Cluster closure*).
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
 * The abstract carries no bump sites.
+* All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
+  0x000; the chip's test tells copies apart by their place in its JTAG chain.
+* The cluster's setup slack at SS, +0.3 ps, is met through a lockup latch that borrows.
+* Global routing of the cluster leaves 2 gcells of overflow; detailed routing resolves
+  them with no violation.
 * ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
   the neighbor's data in scan shift or capture.
 * APB write data bits 31 to 25 are not stored by any register.
 * The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
-  45,251 and 17,234 at synthesis (*Synthesis of both levels*), where the reason is
-  given by unit.
+  45,246 and 17,226 as sign-off counts the synthesized netlists of release 1.0. The
+  reason is given by unit in *Synthesis of both levels*, whose own count of an
+  earlier synthesis (45,251 and 17,234) differs by a few cells; the difference was
+  not traced.

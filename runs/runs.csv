@@ -30,3 +30,5 @@ cluster_closure SRAM clock pins on own leaf drivers,mxu_cluster,ECO,0.000 (latch
 make_signoff tile,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,make_signoff.rst
 make_signoff cluster,mxu_cluster,whole sign-off (levels failed),0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,make_signoff.rst
 make_signoff cluster after the tile,mxu_cluster,whole sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,make_signoff.rst
+release_1.0 tile,mxu_tile,release sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.0.rst
+release_1.0 cluster,mxu_cluster,release sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,release_1.0.rst
