@@ -111,6 +111,86 @@ checkout*); sign-off's ``record`` check compared the recorded ones and passed.
 The surviving mutants are those of the earlier runs (tile 3, 20 and 94; cluster 1 and
 98), argued equivalent in *Mutant survivors*.
 
+Checks of the release runs
+--------------------------
+
+The sign-off command's lines of the two release runs, without their notes (seconds
+from the start of each run):
+
+.. code-block:: text
+
+   mxu_tile
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  lvs          7 of 7 items passed, 182 s
+   PASS  placement    4 of 4 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 241 s
+   PASS  crossings    6 of 6 items passed, 319 s
+   PASS  rtl          6 of 6 items passed, 1110 s
+   PASS  power        3 of 3 items passed, 1133 s
+   PASS  grid         7 of 7 items passed, 1174 s
+   PASS  routing      6 of 6 items passed, 1555 s
+   PASS  ir           2 of 2 items passed, 1655 s
+   PASS  parasitics   3 of 3 items passed, 1690 s
+   PASS  electrical   25 of 25 items passed, 1690 s
+   PASS  slack        72 of 72 items passed, 1692 s
+   PASS  corners      17 of 17 items passed, 1692 s
+   PASS  coverage     3 of 3 items passed, 1741 s
+   PASS  bench        15 of 15 items passed, 1765 s
+   PASS  macros       7 of 7 items passed, 1901 s
+   PASS  drc          3 of 3 items passed, 2421 s
+   PASS  gatesim      24 of 24 items passed, 2516 s
+   PASS  exceptions   3 of 3 items passed, 2638 s
+   PASS  constrained  33 of 33 items passed, 2638 s
+   PASS  clocks       20 of 20 items passed, 2638 s
+   PASS  sdc          38 of 38 items passed, 2639 s
+   PASS  mutants      2 of 2 items passed, 2777 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+
+   mxu_cluster
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 61 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    13 of 13 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 241 s
+   PASS  rtl          6 of 6 items passed, 365 s
+   PASS  placement    4 of 4 items passed, 514 s
+   PASS  grid         7 of 7 items passed, 593 s
+   PASS  bench        17 of 17 items passed, 626 s
+   PASS  macros       11 of 11 items passed, 726 s
+   PASS  coverage     3 of 3 items passed, 739 s
+   PASS  power        5 of 5 items passed, 762 s
+   PASS  lvs          7 of 7 items passed, 766 s
+   PASS  parasitics   3 of 3 items passed, 863 s
+   PASS  electrical   25 of 25 items passed, 864 s
+   PASS  slack        84 of 84 items passed, 865 s
+   PASS  corners      17 of 17 items passed, 865 s
+   PASS  ir           2 of 2 items passed, 1137 s
+   PASS  gatesim      24 of 24 items passed, 1288 s
+   PASS  routing      6 of 6 items passed, 1451 s
+   PASS  exceptions   3 of 3 items passed, 1554 s
+   PASS  clocks       44 of 44 items passed, 1555 s
+   PASS  constrained  33 of 33 items passed, 1555 s
+   PASS  sdc          44 of 44 items passed, 1558 s
+   PASS  mutants      2 of 2 items passed, 2224 s
+   PASS  drc          3 of 3 items passed, 2621 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+
 Further DRC draws
 -----------------
 
