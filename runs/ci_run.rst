@@ -82,3 +82,14 @@ mutants 972 s into the cluster's run); the layout group ended after 668 s (tile 
 sign-off of both levels 467 s at five jobs each). The test command alone now sets
 CI's time. The lock check could not compare, since the clone had no sibling folder
 with the locked limits.
+
+Sixth run
+---------
+
+At commit ``9acbadc``, the release record, in a fresh clone with an empty HOME and an
+environment cleared of all but ``PATH``, alone on the machine: ``6 passed, 0 failed``
+in 975 s (16.3 minutes; 979 s with the clone's start). The test command set the time;
+the layout group ended after 438 s (tile placed 28 s, equivalence 16 s, cluster placed
+85 s, floorplan and scan targets 6 s, early sign-off of both levels 303 s). Commits
+after it change only run records. The lock check could not compare, since the clone
+had no sibling folder with the locked limits.

@@ -32,3 +32,4 @@ make_signoff cluster,mxu_cluster,whole sign-off (levels failed),0.000 (latch bor
 make_signoff cluster after the tile,mxu_cluster,whole sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,make_signoff.rst
 release_1.0 tile,mxu_tile,release sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.0.rst
 release_1.0 cluster,mxu_cluster,release sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,release_1.0.rst
+ci_run sixth,both,early sign-off,,,,,,,,,ci_run.rst

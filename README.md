@@ -79,8 +79,9 @@ Closed:
 - Hand-off: LEF and Liberty of both levels in `views/`, compared by sign-off with the
   build; integration notes in `doc/integration.rst`; `make handoff` for the files of
   both levels with a manifest, and the release record.
-- CI: `.ci/run` passes in a fresh clone with an empty HOME in 20.2 minutes
-  (`runs/ci_run.rst`, fifth run).
+- CI: `.ci/run` passes in a fresh clone with an empty HOME: 20.2 minutes beside a
+  `make signoff`, 16.3 minutes alone at the release record's commit (`runs/ci_run.rst`,
+  fifth and sixth runs).
 
 Open, each with its figure and reason:
 
