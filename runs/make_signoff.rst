@@ -136,4 +136,5 @@ same tile layout (configuration of commit ``33171d5``, before the views' header 
 
    SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The cluster's release run was not made.
+The cluster's release run was not made in that session; both release runs were made
+later, for release 1.0 (*Release 1.0*).
