@@ -533,9 +533,9 @@ the same databases.
 
 Other limitations:
 
-* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random; a second
-  draw (``--seed 2``) also passed (*Release 1.0*). How far the two draws overlap was
-  not counted, and the other windows have not been checked.
+* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random; three
+  further draws (``--seed 2`` to ``4``) also passed (*Release 1.0*). How far the draws
+  overlap was not counted, and the other windows have not been checked.
 * Hold buffers: 4,233 in the top, 82% of them on the input ports ``pt_in_data`` and
   ``ld_data``, whose registers are clocked about 40 ps after the mean arrival that
   the port budgets count from (*Cluster closure*).

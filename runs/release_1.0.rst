@@ -12,6 +12,8 @@ Commands, in the order they started:
    02:20  make signoff SIGNOFF_ARGS=--record THREADS=4 SIGNOFF_JOBS=4
    02:24  signoff run signoff/mxu_tile.toml -j 4 --release --out RELEASE_TILE
    02:35  signoff run signoff/mxu_cluster.toml --only drc --seed 2 -j 3 --out DRC_SEED2
+   04:20  signoff run signoff/mxu_tile.toml --only drc --seed 2, then --seed 3, -j 5
+   05:03  signoff run signoff/mxu_cluster.toml --only drc --seed 3, and --seed 4, -j 7 each
    03:21  signoff run signoff/mxu_cluster.toml -j 7 --release --out RELEASE_CLUSTER
 
 ``RELEASE_TILE``, ``RELEASE_CLUSTER`` and ``DRC_SEED2`` stand for folders in the same
@@ -200,6 +202,10 @@ Sign-off's DRC judges windows drawn at random. Further draws with ``--only drc
 .. code-block:: text
 
    mxu_cluster --seed 2 -j 3: PASS  drc  3 of 3 items passed, 3480 s
+                              the deck ran on 244 of the die's 1216 windows
+   mxu_cluster --seed 3 -j 7: PASS  drc  3 of 3 items passed, 1833 s
+                              the deck ran on 244 of the die's 1216 windows
+   mxu_cluster --seed 4 -j 7: PASS  drc  3 of 3 items passed, 1823 s
                               the deck ran on 244 of the die's 1216 windows
    mxu_tile    --seed 2 -j 5: PASS  drc  3 of 3 items passed
                               the deck ran on 45 of the die's 225 windows

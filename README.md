@@ -98,7 +98,7 @@ Open, each with its figure and reason:
   14,000 (sign-off's count of the synthesized netlists); the reason, by unit, is in
   `runs/synthesis.rst`.
 - Sign-off's DRC draws windows at random: 45 of the tile's 225 and 244 of the
-  cluster's 1,216 in a run. Further draws (tile two, cluster one) also passed
+  cluster's 1,216 in a run. Further draws (tile two, cluster three) also passed
   (`runs/release_1.0.rst`); windows outside every draw have not been checked.
 - The SRAM is the kit's abstract with a typical view only; its timing carries a 10%
   derate, and the figures that rest on it are estimates.
