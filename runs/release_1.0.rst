@@ -12,9 +12,9 @@ Commands, in the order they started:
    02:20  make signoff SIGNOFF_ARGS=--record THREADS=4 SIGNOFF_JOBS=4
    02:24  signoff run signoff/mxu_tile.toml -j 4 --release --out RELEASE_TILE
    02:35  signoff run signoff/mxu_cluster.toml --only drc --seed 2 -j 3 --out DRC_SEED2
+   03:21  signoff run signoff/mxu_cluster.toml -j 7 --release --out RELEASE_CLUSTER
    04:20  signoff run signoff/mxu_tile.toml --only drc --seed 2, then --seed 3, -j 5
    05:03  signoff run signoff/mxu_cluster.toml --only drc --seed 3, and --seed 4, -j 7 each
-   03:21  signoff run signoff/mxu_cluster.toml -j 7 --release --out RELEASE_CLUSTER
 
 ``RELEASE_TILE``, ``RELEASE_CLUSTER`` and ``DRC_SEED2`` stand for folders in the same
 cache, outside the checkout. The tile's release run started once ``make signoff`` had built the tile, and read the
