@@ -67,9 +67,9 @@ a black box in the GDS. You must merge the layout of the SRAM that the chip uses
 
 The timing models are written from the routed cluster with the tile's models of the
 same corner and without port drivers, because your drivers are timed into the
-cluster's pins. In the abstract, the supply pins are the strap ends at the west and
-east edges, and M9 is one obstruction over the whole block. The bump sites are
-therefore not in the abstract. Take them from `Supply connection`_.
+cluster's pins. In the abstract, VDD and VSS have a port at every bump site, on M9,
+as `Supply connection`_ describes. They also keep the strap ends at the west and east
+edges, where no supply enters.
 
 Pins
 ----
@@ -241,6 +241,33 @@ bump belong to the chip.
 The bump sites are also listed, with the points at which sign-off feeds them, in
 the ``[power]`` table of ``signoff/mxu_cluster.toml``. If the outline changes,
 ``scripts/bumps.py`` writes that list again from the placed grid.
+
+The abstract (``mxu_cluster.lef``) carries each bump site as one port of its net on
+M9. The port holds the pieces of the straps under the bump's pad, which are the
+1.8 um straps at the bump's x -6, -2, +2 and +6 um, each cut to the 16 um of the pad
+(from the bump's y -8 to +8 um). The ports are therefore the 98 sites of the table
+above, 42 of VDD and 56 of VSS, with three pieces under each bump of the easternmost
+VSS column. Everywhere else M9 stays one obstruction, which leaves an 18 um square
+open over each pad. That opening gives 1 um of clearance around the pad, the M9
+spacing of wide shapes in the kit's technology LEF, and is cut off at the east edge
+for the easternmost column. You can therefore place a pad on M9 over the straps, or
+land a via from the Pad layer on them, and every other M9 wire must keep out of the
+block.
+
+The ports are the pieces under the pads and not the whole straps, so that the
+abstract shows where the bumps go and your tools connect the supply where the drop
+analysis feeds it.
+
+``scripts/abstract_supply.py`` adds the ports to the abstract that the router writes,
+reading the straps from the routed DEF and the spacing from the technology LEF.
+``make check-abstract`` reads the abstract into the router with the kit's LEFs, places
+the cluster in a small chip die, and lays 16 um Pad stripes along the bump rows with
+a macro grid that joins them to the cluster's M9. It fails if a port gets no via, if
+the M9 obstruction comes closer to a port than the spacing, or if a sign-off feed
+point lies on no port of its net. In its run on the committed view every port
+received a via array (598,080 V9 cuts on VDD and 768,960 on VSS), and all 1,152 feed
+points lay on their ports. Run on the abstract without the ports, the same check
+fails, because the grid generator finds M9 blocked by the obstruction.
 
 The grid under the bumps is built by ``flow/power_mxu_cluster.tcl``:
 
@@ -541,7 +568,6 @@ Other limitations:
   the port budgets count from (*Cluster closure*).
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
-* The abstract carries no bump sites.
 * All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
   0x000; the chip's test tells copies apart by their place in its JTAG chain.
 * The cluster's setup slack at SS, +0.3 ps, is met through a lockup latch that borrows.

@@ -67,7 +67,12 @@ $(CLUSTER)/final_views/mxu_cluster_%.lib: $(CLUSTER)/$(CLUSTER_FINAL).odb $(CLUS
 	mkdir -p $(CLUSTER)/final_views
 	CORNER=$* STAGE_INPUT=$(CLUSTER_FINAL) $(call layout,mxu_cluster,flow/final_views.tcl,$(CLUSTER)/final_views/$*.log)
 
-$(CLUSTER)/final_views/mxu_cluster.lef: $(CLUSTER)/final_views/mxu_cluster_SS.lib
+# The abstract gets the M9 straps under the bump pads as its supply pins, so that the chip's bumps
+# have pins to land on. The script amends the file that the SS session writes, and a rerun gives the same bytes.
+$(CLUSTER)/final_views/mxu_cluster.lef: $(CLUSTER)/final_views/mxu_cluster_SS.lib $(CLUSTER)/$(CLUSTER_FINAL).def \
+		scripts/abstract_supply.py
+	$(PYTHON) scripts/abstract_supply.py $@ --def $(CLUSTER)/$(CLUSTER_FINAL).def \
+		--tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef
 
 # Pictures of both routed levels
 final-pictures: $(TILE)/$(TILE_FINAL).png $(CLUSTER)/$(CLUSTER_FINAL).png
