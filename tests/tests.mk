@@ -21,3 +21,12 @@ bench-test:
 	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_tile
 
 test: model-test unit-test bench-test
+
+# chip grid on the cluster's abstract, from the committed view unless ABSTRACT_LEF names another
+ABSTRACT_LEF ?= views/mxu_cluster/mxu_cluster.lef
+.PHONY: check-abstract
+check-abstract:
+	mkdir -p build/tests/abstract
+	ABSTRACT_LEF=$(ABSTRACT_LEF) $(call layout,chip,tests/abstract/chip_grid.tcl,build/tests/abstract/chip_grid.log) \
+		|| { grep 'check-abstract:' build/tests/abstract/chip_grid.log; tail -3 build/tests/abstract/chip_grid.log; exit 1; }
+	grep 'check-abstract:' build/tests/abstract/chip_grid.log
