@@ -115,3 +115,15 @@ cell-classes:
 			--tile-lib $(TILE_VIEWS)/mxu_tile_SS.lib --tile-lef $(TILE_VIEWS)/mxu_tile.lef \
 			--report $(SCRIPTS_OUT)/classes/$$stage.txt --json $(SCRIPTS_OUT)/classes/$$stage.json || exit 1; \
 	done
+
+# Setup margin past the borrowing latches, and the clock insertion of the cluster
+MARGIN_DB ?= build/flow/mxu_cluster/$(CLUSTER_FINAL).odb
+MARGIN_TILE_VIEWS ?= build/flow/mxu_tile/final_views
+MARGIN_PARASITICS ?= $(CLUSTER_PARASITICS)
+MARGIN_OUT ?= $(SCRIPTS_OUT)/margin
+MARGIN_RUN ?= current build
+.PHONY: timing-margin
+timing-margin:
+	$(PYTHON) scripts/timing_margin.py $(MARGIN_DB) --tile-views $(MARGIN_TILE_VIEWS) \
+		--parasitics $(MARGIN_PARASITICS) --out $(MARGIN_OUT) --name '$(MARGIN_RUN)' \
+		--run '$(call layout,mxu_cluster,{script},{log})'
