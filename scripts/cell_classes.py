@@ -556,6 +556,8 @@ def read_def(path, sizes):
     places = {}
     sources = {}
     heights = {}
+    masters = {}
+    orients = {}
     scale = 1000.0
     section = None
     pending = ""
@@ -582,6 +584,7 @@ def read_def(path, sizes):
                 name = words[1].replace("\\", "")
                 if section == "COMPONENTS":
                     sources[name] = words[words.index("SOURCE") + 1] if "SOURCE" in words else "none"
+                    masters[name] = words[2]
                     if words[2] in sizes:
                         width, height = sizes[words[2]]
                         heights[name] = width if words[-2] in ("E", "W", "FE", "FW") else height
@@ -591,9 +594,12 @@ def read_def(path, sizes):
                     if status in words:
                         at = words.index(status)
                         places[name] = (float(words[at + 2]) / scale, float(words[at + 3]) / scale)
+                        orients[name] = words[at + 5]
     if not sources:
         raise NetlistError(f"{path}: no COMPONENTS section")
     places["heights"] = heights
+    places["masters"] = masters
+    places["orients"] = orients
     return places, sources
 
 
@@ -770,6 +776,437 @@ def hold_chains(design, holds, paths, places):
     return chains
 
 
+# Design and setup repair by the nets that they serve
+
+REPAIR_CLASSES = ["design repair", "setup repair"]
+NET_CLASSES = ["activation broadcast", "result collection", "links over the tiles", "SRAM pins",
+               "APB, registers and reset", "test", "load stream", "pass-through", "other", "unclassified"]
+LINK_BUFFER = re.compile(r"^(long_link_fanout_|long_link_|span_repeater_)\d+$")
+TEST_PORT = re.compile(r"^(scan_en|scan_in\[\d+\]|scan_out\[\d+\]|jtag_\w+|tck|trst_n)$")
+TEST_UNIT = re.compile(r"^(u_tap\.|u_mbist\.|u_scan_sync\.|mbist_trunk|mbist_branch|tile_fail_landed|scan_chain\d+_lockup)")
+TEST_TILE_PIN = re.compile(r"^(scan_|mbist_)")
+REGISTER_PORT = re.compile(r"^(apb_\w+|presetn|rst_n)")
+REGISTER_UNIT = re.compile(r"^(u_regs\.|u_rst\.|u_port_sync\.)")
+DRIVE = re.compile(r"^(.+?)x(p?)(\d+)f?_ASAP7_75t_\w+$")
+
+
+def macro_pins(paths):
+    """Size of each macro and the centre of the first shape of each pin."""
+    macros = {}
+    for path in paths:
+        try:
+            file = open(path)
+        except OSError as error:
+            raise NetlistError(f"cannot read {path}: {error}")
+        macro = None
+        pin = None
+        with file:
+            for line in file:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = macros.setdefault(words[1], {"size": None, "pins": {}})
+                elif not macro:
+                    continue
+                elif words[:1] == ["SIZE"]:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif words[:1] == ["RECT"] and pin and pin not in macro["pins"]:
+                    x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                    macro["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+                elif words[:1] == ["END"] and words[1:2] == [pin]:
+                    pin = None
+    return macros
+
+
+def drive(master):
+    match = DRIVE.match(master)
+    if not match:
+        return None, None
+    base, fraction, digits = match.groups()
+    return base, float(f"0.{digits}") if fraction else float(digits)
+
+
+class RepairNets:
+    """Original drivers and loads of the cells that repair added, and the class of signal that they carry."""
+
+    def __init__(self, design, synth_design, added, tile_master, sram_master, clocks, places, pins):
+        self.design = design
+        self.synth = synth_design
+        self.added = set(added)
+        self.tile_master = tile_master
+        self.sram_master = sram_master
+        self.clocks = clocks
+        self.places = places
+        self.pins = pins
+        self.end_memo = {}
+        self.visiting = set()
+
+    def point(self, instance, pin):
+        if instance == "port":
+            return ("port", "port", pin)
+        master = self.design.master[instance]
+        if master == self.tile_master:
+            return ("tile", instance, pin)
+        if master == self.sram_master:
+            return ("sram", instance, pin)
+        return ("cell", instance, pin)
+
+    def passes(self, instance, original):
+        """Cells that a trace goes through: every added one of logic, and buffers or inverters of synthesis."""
+        if instance == "port":
+            return False
+        kind = self.design.kind[instance]
+        if instance in self.added:
+            return kind in ("buffer", "inverter", "logic")
+        return not original and kind in ("buffer", "inverter")
+
+    def origins(self, nets, original=False):
+        """Drivers behind the nets, through added cells (and buffers of synthesis unless original)."""
+        found = set()
+        crossed = False
+        seen = set()
+        queue = list(nets)
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = self.design.driver(net) if net is not None else None
+            if driver is None:
+                found.add(("undriven", str(net), ""))
+                continue
+            instance, pin = driver
+            if net in self.clocks:
+                found.add(("clock", instance, pin))
+            elif self.passes(instance, original):
+                crossed |= bool(LINK_BUFFER.match(instance))
+                if not self.design.inputs[instance]:
+                    found.add(("undriven", instance, ""))
+                queue.extend(self.design.pins[instance][name] for name in self.design.inputs[instance])
+            else:
+                found.add(self.point(instance, pin))
+        return found, crossed
+
+    def ends(self, net):
+        """Loads in front of a net, through added cells and buffers of synthesis."""
+        if net in self.end_memo:
+            return self.end_memo[net]
+        if net in self.visiting:
+            raise NetlistError(f"{self.design.netlist.path}: loop through added cells at net {net}")
+        self.visiting.add(net)
+        found = set()
+        crossed = False
+        for instance, pin in self.design.loads.get(net, []):
+            if self.passes(instance, False):
+                crossed |= bool(LINK_BUFFER.match(instance))
+                for output in self.design.output_nets(instance):
+                    more, over = self.ends(output)
+                    found |= more
+                    crossed |= over
+            else:
+                found.add(self.point(instance, pin))
+        self.visiting.discard(net)
+        self.end_memo[net] = (frozenset(found), crossed)
+        return self.end_memo[net]
+
+    def place(self, instance, pin):
+        if instance == "port":
+            return self.places.get(f"port:{pin}")
+        corner = self.places.get(instance)
+        if corner is None:
+            return None
+        macro = self.pins.get(self.places["masters"].get(instance))
+        if not macro:
+            return corner
+        if pin not in macro["pins"]:
+            raise NetlistError(f"no LEF shape for pin {pin} of {instance}")
+        x, y = macro["pins"][pin]
+        width, height = macro["size"]
+        orient = self.places["orients"][instance]
+        flips = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}
+        if orient not in flips:
+            raise NetlistError(f"{instance} is placed {orient}, which is not read")
+        return corner[0] + flips[orient][0], corner[1] + flips[orient][1]
+
+    def original_loads(self, net):
+        """Loads of a net with the added buffers and inverters taken out."""
+        loads = []
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.design.loads.get(net, []):
+                if instance != "port" and instance in self.added and self.design.kind[instance] in ("buffer", "inverter"):
+                    queue.extend(self.design.output_nets(instance))
+                else:
+                    loads.append((instance, pin))
+        return loads
+
+    def net_figures(self, driver):
+        """Fanout of a driver's net without the added buffers, and its reach on this stage's placement.
+        Scan enables and chains are wired in layout, so their loads are counted here, not in synthesis."""
+        instance, pin = driver
+        if instance == "port":
+            net = self.design.port_nets.get(pin)
+        else:
+            net = self.design.pins.get(instance, {}).get(pin)
+        if net is None:
+            return None
+        loads = self.original_loads(net)
+        synth_net = self.synth.port_nets.get(pin) if instance == "port" else self.synth.pins.get(instance, {}).get(pin)
+        figures = {"fanout": len(loads), "synthesis fanout": len(self.synth.loads.get(synth_net, [])),
+                   "register": self.synth.kind.get(instance) in ("ff", "latch")}
+        root = driver
+        for _ in range(CONE_LIMIT):
+            if root[0] == "port" or self.synth.kind.get(root[0]) not in ("buffer", "inverter"):
+                break
+            inputs = self.synth.inputs[root[0]]
+            up = self.synth.driver(self.synth.pins[root[0]][inputs[0]]) if len(inputs) == 1 else None
+            if up is None:
+                break
+            root = up
+        figures["root register"] = root[0] != "port" and self.synth.kind.get(root[0]) in ("ff", "latch")
+        if self.places:
+            start = self.place(instance, pin)
+            placed = [(self.place(load, load_pin), load_pin) for load, load_pin in loads]
+            ends = [end for end, _ in placed if end]
+            if start and ends:
+                xs = [start[0]] + [end[0] for end in ends]
+                ys = [start[1]] + [end[1] for end in ends]
+                far, far_pin = max(((end, load_pin) for end, load_pin in placed if end),
+                                   key=lambda item: abs(item[0][0] - start[0]) + abs(item[0][1] - start[1]))
+                figures["far load is scan input"] = far_pin == "SI"
+                figures["distance"] = abs(far[0] - start[0]) + abs(far[1] - start[1])
+                figures["box"] = (max(xs) - min(xs), max(ys) - min(ys))
+                figures["driver at"] = [round(start[0], 1), round(start[1], 1)]
+                figures["far load at"] = [round(far[0], 1), round(far[1], 1)]
+        return figures
+
+
+def test_origin(point):
+    kind, instance, pin = point
+    return (kind == "port" and bool(TEST_PORT.match(pin)) or kind == "cell" and bool(TEST_UNIT.match(instance))
+            or kind == "tile" and bool(re.match(r"(scan_out|mbist_fail)", pin)))
+
+
+def test_end(point):
+    kind, instance, pin = point
+    return (kind == "port" and bool(TEST_PORT.match(pin)) or kind == "tile" and bool(TEST_TILE_PIN.match(pin))
+            or kind == "cell" and (pin in ("SI", "SE") or bool(TEST_UNIT.match(instance))))
+
+
+def net_class(origins, ends, crossed):
+    """Class of the signal from the drivers and loads of a repair cell; loads decide first."""
+    if not ends or not origins or any(kind in ("undriven", "clock") for kind, _, _ in origins):
+        return "unclassified"
+    if any(kind == "sram" for kind, _, _ in origins | ends):
+        return "SRAM pins"
+    functional = {end for end in ends if not test_end(end)}
+    if not functional or all(test_origin(origin) for origin in origins):
+        return "test"
+    tile_pins = {pin for kind, _, pin in functional if kind == "tile"}
+    ports_in = {pin for kind, _, pin in origins if kind == "port"}
+    ports_out = {pin for kind, _, pin in functional if kind == "port"}
+    units = {instance for kind, instance, _ in origins if kind == "cell"}
+    if any(re.match(r"(act|job)_", pin) for pin in tile_pins):
+        return "activation broadcast"
+    if any(kind == "tile" and pin.startswith("out_") for kind, _, pin in origins) \
+            or any(pin.startswith("res_") for pin in ports_in | ports_out):
+        return "result collection"
+    if any(pin.startswith("wr_") for pin in tile_pins) or any(pin.startswith("ld_") for pin in ports_in | ports_out):
+        return "load stream"
+    if any(pin.startswith("pt_") for pin in ports_in | ports_out) or any(name.startswith("u_passthru.") for name in units):
+        return "pass-through"
+    if "rst_n" in tile_pins or any(REGISTER_PORT.match(pin) for pin in ports_in | ports_out) \
+            or any(REGISTER_UNIT.match(name) for name in units):
+        return "APB, registers and reset"
+    if crossed:
+        return "links over the tiles"
+    return "other"
+
+
+def point_group(point):
+    kind, instance, pin = point
+    if kind in ("undriven", "clock"):
+        return kind
+    if kind == "port":
+        return re.sub(r"\[\d+\]$", "", pin)
+    if kind == "tile":
+        return f"{instance}/{re.sub(r'[[].*', '', pin)}"
+    if kind == "sram":
+        return f"sram/{re.sub(r'[[].*', '', pin)}"
+    if kind == "cell" and (pin in ("SI", "SE")):
+        return f"flop/{pin}"
+    return re.split(r"[.\[$/]", instance)[0]
+
+
+def point_groups(points, limit=3):
+    names = sorted({point_group(point) for point in points})
+    return "+".join(names[:limit]) + ("+..." if len(names) > limit else "")
+
+
+def median(values):
+    values = sorted(values)
+    if not values:
+        return None
+    middle = len(values) // 2
+    return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
+
+
+def repair_classes(trace, design, synth_design, member, added, stage, synth):
+    """Repair cells, and cells sized up since synthesis, by the class of net that they serve."""
+    table = {repair: collections.OrderedDict((name, {"cells": 0, "nets": set(), "crossed": 0, "register cells": 0,
+                                                     "prefixes": collections.Counter(), "groups": collections.Counter(),
+                                                     "sized up": 0, "examples": []})
+                                             for name in NET_CLASSES) for repair in REPAIR_CLASSES}
+    unclassified = []
+    for name in sorted(added):
+        repair = member.get(name)
+        if repair not in table:
+            continue
+        inputs = [design.pins[name][pin] for pin in design.inputs.get(name, [])] or [None]
+        drivers, _ = trace.origins(inputs, original=True)
+        roots, crossed_up = trace.origins(inputs)
+        ends = set()
+        crossed_down = False
+        for net in design.output_nets(name):
+            found, over = trace.ends(net)
+            ends |= found
+            crossed_down |= over
+        crossed = crossed_up or crossed_down
+        net_kind = net_class(roots, ends, crossed)
+        entry = table[repair][net_kind]
+        entry["cells"] += 1
+        entry["crossed"] += crossed
+        entry["prefixes"][re.sub(r"\d+$", "", name)] += 1
+        entry["groups"][f"{point_groups(roots)} -> {point_groups(ends)}"] += 1
+        driver_pins = [(instance, pin) for kind, instance, pin in drivers if kind in ("port", "tile", "sram", "cell")]
+        if len(entry["examples"]) < 5 and driver_pins:
+            entry["examples"].append({"cell": name, "master": design.master[name], "driver": "/".join(driver_pins[0]),
+                                      "loads": sorted("/".join(end[1:]) for end in ends)[:4], "figures": None})
+        for instance, pin in driver_pins:
+            entry["nets"].add(("port" if instance == "port" else instance, pin))
+        if any(synth_design.kind.get(instance) in ("ff", "latch") for instance, _ in driver_pins):
+            entry["register cells"] += 1
+        if net_kind == "unclassified":
+            unclassified.append(f"{name} ({repair}): drivers {point_groups(roots) or 'none'}, "
+                                f"loads {point_groups(ends) or 'none'}")
+
+    # Cells of synthesis made larger, by the nets that they drive
+    sized = collections.Counter()
+    for name, (master, _, _) in stage.instances.items():
+        if name not in synth.instances:
+            continue
+        base, strength = drive(master)
+        base_before, strength_before = drive(synth.instances[name][0])
+        if base is None or base != base_before or strength <= strength_before:
+            continue
+        if any(net in trace.clocks for net in design.pins[name].values()):
+            continue
+        ends = set()
+        crossed = False
+        for net in design.output_nets(name):
+            found, over = trace.ends(net)
+            ends |= found
+            crossed |= over
+        roots = {trace.point(name, pin) for pin, net in design.pins[name].items() if net in design.output_nets(name)}
+        if design.kind[name] in ("buffer", "inverter"):
+            roots, _ = trace.origins([design.input_net(name)])
+        net_kind = net_class(roots, ends, crossed)
+        sized[net_kind] += 1
+    for net_kind, count in sized.items():
+        table["setup repair"][net_kind]["sized up"] = count
+
+    # Figures of the original nets
+    figures = {}
+    for repair in REPAIR_CLASSES:
+        for net_kind, entry in table[repair].items():
+            rows = []
+            for driver in sorted(entry["nets"]):
+                if driver not in figures:
+                    figures[driver] = trace.net_figures(driver)
+                if figures[driver]:
+                    rows.append(figures[driver])
+            entry["figures"] = rows
+            for example in entry["examples"]:
+                example["figures"] = figures.get(tuple(example["driver"].split("/", 1)))
+    return table, unclassified, sum(sized.values())
+
+
+def repair_report(table, sized_total, places):
+    lines = []
+    for repair in REPAIR_CLASSES:
+        entries = table[repair]
+        total = sum(entry["cells"] for entry in entries.values())
+        lines.append("")
+        lines.append(f"{repair[0].upper() + repair[1:]} by the nets that the cells serve ({total} cells)")
+        header = (f"{'net class':26s} {'cells':>6s} {'share':>6s} {'nets':>6s} {'fanout':>11s} {'reach um':>13s}"
+                  f" {'box um':>11s} {'reg':>5s} {'SI':>5s} {'span':>5s}")
+        if repair == "setup repair":
+            header += f" {'sized':>6s}"
+        lines.append(header + "  cells by name")
+        for net_kind, entry in entries.items():
+            rows = entry["figures"]
+            fanouts = [row["fanout"] for row in rows]
+            reaches = [row["distance"] for row in rows if "distance" in row]
+            boxes = [row["box"] for row in rows if "box" in row]
+            registers = sum(1 for row in rows if row["register"])
+            scan_far = sum(1 for row in rows if row.get("far load is scan input"))
+            fanout = f"{median(fanouts):.0f}/{max(fanouts)}" if fanouts else "-"
+            reach = f"{median(reaches):.0f}/{max(reaches):.0f}" if reaches else "-"
+            box = (f"{median([b[0] for b in boxes]):.0f}x{median([b[1] for b in boxes]):.0f}" if boxes else "-")
+            share = 100.0 * entry["cells"] / max(total, 1)
+            row = (f"{net_kind:26s} {entry['cells']:6d} {share:5.1f}% {len(entry['nets']):6d} {fanout:>11s} "
+                   f"{reach:>13s} {box:>11s} {registers:5d} {scan_far:5d} {entry['crossed']:5d}")
+            if repair == "setup repair":
+                row += f" {entry['sized up']:6d}"
+            prefixes = ", ".join(f"{prefix} {count}" for prefix, count in entry["prefixes"].most_common(3))
+            lines.append(f"{row}  {prefixes}")
+        lines.append("  (fanout and reach: median/largest over the drivers' nets without added buffers; box: median"
+                     " width x height;"
+                     " reg: nets driven by a register; SI: nets whose farthest load is a scan input;"
+                     " span: cells on a path over a link buffer"
+                     + ("; sized: cells of synthesis made larger on such nets, by any repair" if repair == "setup repair"
+                        else "") + ")")
+        if not places:
+            lines.append("  no DEF given: reach and box not measured")
+        lines.append(f"{repair}: drivers -> loads of the cells, largest groups per class")
+        for net_kind, entry in entries.items():
+            for text, count in entry["groups"].most_common(3):
+                lines.append(f"  {net_kind:26s} {count:6d}  {text}")
+    lines.append(f"cells of synthesis sized up since synthesis: {sized_total}")
+    return lines
+
+
+def repair_record(table):
+    record = {}
+    for repair in REPAIR_CLASSES:
+        record[repair] = {}
+        for net_kind, entry in table[repair].items():
+            rows = entry["figures"]
+            record[repair][net_kind] = {
+                "cells": entry["cells"], "nets": len(entry["nets"]), "over a span": entry["crossed"],
+                "register nets": sum(1 for row in rows if row["register"]),
+                "register cells": entry["register cells"],
+                "nets whose far load is a scan input": sum(1 for row in rows if row.get("far load is scan input")),
+                "register nets behind buffers": sum(1 for row in rows if row["root register"] and not row["register"]),
+                "fanout median": median([row["fanout"] for row in rows]),
+                "synthesis fanout median": median([row["synthesis fanout"] for row in rows]),
+                "fanout max": max([row["fanout"] for row in rows], default=None),
+                "reach median": median([row["distance"] for row in rows if "distance" in row]),
+                "reach max": max([row["distance"] for row in rows if "distance" in row], default=None),
+                "box median": [median([row["box"][0] for row in rows if "box" in row]),
+                               median([row["box"][1] for row in rows if "box" in row])],
+                "sized up": entry["sized up"], "names": dict(entry["prefixes"]),
+                "groups": dict(entry["groups"].most_common(10)), "examples": entry["examples"],
+            }
+    return record
+
+
 # Reports
 
 def main():
@@ -816,10 +1253,11 @@ def run(args):
     progress(f"{len(stage.instances)} instances, {len(design.drivers) + len(design.loads)} net ends")
     if os.path.abspath(synth_path) == os.path.abspath(args.netlist):
         synth = stage
+        synth_design = design
     else:
         progress(f"reading {synth_path}")
         synth = Netlist(synth_path)
-        Design(synth, cells)
+        synth_design = Design(synth, cells)
     if synth.name != stage.name:
         raise NetlistError(f"{synth_path} holds {synth.name}, {args.netlist} holds {stage.name}")
     places = {}
@@ -919,6 +1357,14 @@ def run(args):
         entry["groups"][chain["groups"]] += len(chain["buffers"])
     progress(f"{len(chains)} hold chains traced")
 
+    # Trace the design and setup repair cells to their original drivers and loads
+    progress("tracing the design and setup repair cells")
+    trace = RepairNets(design, synth_design, added, tile_master, sram_master, clocks, places,
+                       macro_pins([args.tile_lef, SRAM_LEF]))
+    repairs, unplaced, sized_total = repair_classes(trace, design, synth_design, member, added, stage, synth)
+    progress(f"{sum(entry['cells'] for entries in repairs.values() for entry in entries.values())} repair cells "
+             f"traced, {len(unplaced)} in no net class")
+
     # Write the text report
     lines = [f"Netlist {args.netlist} ({stage.name}) against {synth_path}"]
     if args.def_file:
@@ -984,6 +1430,10 @@ def run(args):
             lines.append(f"    buffers {', '.join(chain['buffers'][:4])}{' ...' if len(chain['buffers']) > 4 else ''}"
                          f" ({', '.join(f'{m} {c}' for m, c in chain['masters'].items())})")
             lines.append(f"    loads {', '.join(chain['loads'][:3])}{' ...' if len(chain['loads']) > 3 else ''}")
+    lines.extend(repair_report(repairs, sized_total, places))
+    if unplaced:
+        lines.append(f"  unclassified: {len(unplaced)} cells, such as")
+        lines.extend(f"    {text}" for text in unplaced[:10])
     report = "\n".join(lines) + "\n"
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as file:
@@ -1010,11 +1460,15 @@ def run(args):
                         for name, entry in by_class.items()},
             "chain_list": [dict(chain, masters=dict(chain["masters"])) for chain in chains],
         },
+        "repair_nets": repair_record(repairs),
+        "repair_unclassified": unplaced,
     }
     os.makedirs(os.path.dirname(os.path.abspath(args.json)), exist_ok=True)
     with open(args.json, "w") as file:
         json.dump(record, file, indent=1)
     progress(f"wrote {args.report} and {args.json}")
+    if unplaced:
+        raise NetlistError(f"{len(unplaced)} design or setup repair cells fit no net class, such as {unplaced[0]}")
 
 
 if __name__ == "__main__":
