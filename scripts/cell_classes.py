@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Added cells by class, and hold buffers by path."""
+"""Added cells by class, hold buffers by path, and repair cells by the nets that they serve."""
 
 import argparse
 import collections
