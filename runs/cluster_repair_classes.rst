@@ -188,7 +188,7 @@ the class of the net that they drive. The netlists cannot tell which repair size
 cell.
 
 Design repair is a routing matter: 4,769 of its 5,216 cells are added in the setup
-repair on global routes (``flow/route.tcl``, line 127), all of them ``load_slew``
+repair on global routes (``flow/route.tcl``, line 24), all of them ``load_slew``
 buffers. Its log reports a single failing endpoint at -26.6 ps, met after the first
 sizing pass, and then 4,769 buffers inserted and 4,268 cells resized. The repair
 therefore reworks the whole top, not the failing path, and every class grows by a
