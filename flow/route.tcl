@@ -46,7 +46,7 @@ if {$worst_setup < -20 || $worst_hold < -5} {
 }
 
 # Route in detail
-detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 {*}$detailed_route_options
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 check_antennas -report_file $reports/7_route_antennas.txt
 

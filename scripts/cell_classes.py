@@ -434,7 +434,7 @@ CLASSES = [
     ("tap cells", r"^(TAP_|PHY_EDGE_ROW_)"),
     ("tie cells", r"master:^TIE(HI|LO)"),
     ("fill", r"^FILLER_"),
-    ("clock tree", r"^(clkbuf_|clkload|leaf_split_\d)"),
+    ("clock tree", r"^(clkbuf_|clkload|leaf_split_\d|clock_early_)"),
     ("port buffers", r"^(port_buffer|input|output)\d+$"),
     ("link and span buffers", r"^(long_link_fanout_|long_link_|span_repeater_)\d+$"),
     ("scan lockup latches", r"^scan_chain\d+_lockup"),
