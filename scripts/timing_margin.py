@@ -19,7 +19,7 @@ MARGIN_CLASSES = ["flop", "sram", "tile", "output"]
 PORT_GROUPS = ["pt_in_data", "ld_data", "pt_out_data", "res_data", "other_inputs", "other_outputs"]
 FIELDS = {
     "session": 3, "end": 5, "latch": 11, "reference": 3, "register": 5, "behind": 2, "tile": 4,
-    "root": 5, "stage": 11, "sink": 8, "port_hold": 9, "done": 0}
+    "root": 5, "stage": 11, "sink": 8, "port_hold": 9, "port_path": 5, "done": 0}
 # A buffer of fanout 1 that stands nearer than this to its driver carries no distance, only delay
 SHORT_HOP_UM = 40.0
 STARTED = time.time()
@@ -317,6 +317,17 @@ def tree_figures(records, path, core, tiles):
         "longest": path_figures(longest), "tile_paths": tile_paths}
 
 
+def port_paths(records, path):
+    rows = {}
+    for group, way, slack, start, end in require(records, "port_path", path, 4):
+        rows[f"{group} {way}"] = {"slack_ps": float(slack), "startpoint": start, "endpoint": end}
+    for group in ("pt_in_data", "ld_data"):
+        for way in ("into", "from"):
+            if f"{group} {way}" not in rows:
+                raise ReportError(f"{path}: no path {way} {group}")
+    return rows
+
+
 def port_holds(records, path, bits):
     rows = []
     for port, end, slack, external, arrival, holds, hold_delay, clock_early, clock_late in require(
@@ -432,6 +443,13 @@ def text_report(summary):
                   f"tile's own insertion of {balance['tile_inside_mean_ps']:.1f} (mean of min and max at the pin's "
                   f"slew).", ""]
 
+    lines += ["Worst paths into the registers behind the input buses and from them on, mode func (ps)", "",
+              f"{'paths':22s} {'check':6s} {'slack':>8s}  path"]
+    for corner, check in CORNERS.items():
+        for key, row in summary["port_paths"][corner].items():
+            lines.append(f"{key:22s} {check:6s} {row['slack_ps']:8.1f}  {row['startpoint']} to {row['endpoint']}")
+    lines.append("")
+
     lines += ["Hold at the input ports, FF, mode func (ps)", "",
               f"{'port':16s} {'register':38s} {'clk early':>9s} {'clk late':>9s} {'ref':>7s} {'data':>7s} "
               f"{'holds':>5s} {'hold ps':>8s} {'slack':>7s}"]
@@ -513,6 +531,7 @@ def report(args, out):
                 figures["latches"] = latch_table(records)
             if mode == "func":
                 summary["clock"][corner] = clock_figures(records, results, tile_tables[corner])
+                summary.setdefault("port_paths", {})[corner] = port_paths(records, results)
                 latches = sum(1 for line in records["register"] if line[1] == "latch")
                 if corner == "SS" and latches != len(figures["latches"]):
                     raise ReportError(f"{results}: {latches} latch clock pins but {len(figures['latches'])} latches")

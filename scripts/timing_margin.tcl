@@ -184,6 +184,21 @@ foreach {group side} $groups {
     foreach cell $cells {
         emit behind $group [get_full_name $cell]
     }
+    dict set group_ports $group $ports
+    dict set group_cells $group $cells
+}
+
+# Report the worst path from the input buses into their registers, and from those registers on
+foreach group {pt_in_data ld_data} {
+    set clock_pins [get_pins -of_objects [dict get $group_cells $group] -filter "lib_pin_name == CLK"]
+    foreach {way from} [list into [dict get $group_ports $group] from $clock_pins] {
+        set end [lindex [find_timing_paths -from $from -path_delay $check -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$end eq ""} {
+            error "timing_margin: no $check path $way $group"
+        }
+        emit port_path $group $way [number [get_property $end slack]] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    }
 }
 
 # Report the clock pin of each tile
