@@ -129,7 +129,7 @@ signoff: tile-final cluster-final
 # Release record: checksums of the GDS, DEF, netlists, views and parasitics that the release runs
 # read and wrote, from their reports (RELEASE_RUNS lists LEVEL=RUN_DIR pairs); release-check compares
 # a rebuild and its sign-off runs with the committed record.
-RELEASE_RECORD ?= runs/release_1.0.csv
+RELEASE_RECORD ?= runs/release_1.1.csv
 RELEASE_RUNS ?=
 .PHONY: release-record release-check
 release-record:
