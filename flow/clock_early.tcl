@@ -138,13 +138,22 @@ proc clock_early {label cells lead {reach 40.0} {tries 4} {tolerance 6.0} {delay
             }
             set within [expr {2 * $within}]
         }
+        # The ranking leaves out the new wire and load, which come on top: where none of the first few
+        # lands within the tolerance after the aim, go on down the ranking to earlier nets, which buffers
+        # then bring up to the aim
         set best ""
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+        set timed 0
+        foreach candidate [lsort -real -index 0 $ranked] {
+            if {$timed >= $tries && $best ne "" && $best_arrival <= $aim + $tolerance} break
             set net [$block findNet [lindex $candidate 1]]
             [input_of $new_leaf] connect $net
             estimate_parasitics -placement
             set arrival [late_arrival $probe]
-            if {$best eq "" || abs($arrival - $aim) < abs($best_arrival - $aim)} {
+            incr timed
+            set fits [expr {$arrival <= $aim + $tolerance}]
+            set best_fits [expr {$best ne "" && $best_arrival <= $aim + $tolerance}]
+            if {$best eq "" || ($fits && !$best_fits)
+                    || ($fits == $best_fits && abs($arrival - $aim) < abs($best_arrival - $aim))} {
                 set best $net
                 set best_arrival $arrival
             }
