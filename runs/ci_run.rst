@@ -93,3 +93,16 @@ the layout group ended after 438 s (tile placed 28 s, equivalence 16 s, cluster 
 85 s, floorplan and scan targets 6 s, early sign-off of both levels 303 s). Commits
 after it change only run records. The lock check could not compare, since the clone
 had no sibling folder with the locked limits.
+
+Seventh run
+-----------
+
+At commit ``0c72eab``, release 1.1, in a fresh clone with an empty HOME and an
+environment cleared of all but ``PATH``, beside the cluster's release run (``-j 7``)
+on the same machine: ``6 passed, 0 failed`` in 1,110 s (18.6 minutes). The test
+command set the time (bench 304 s, coverage 316 s and mutants 886 s into the
+cluster's run); the layout group ended after 569 s (tile placed 41 s, equivalence
+21 s, cluster placed 121 s, floorplan and scan targets 11 s, early sign-off of both
+levels 375 s). Release 1.1 changes no file that CI runs up to placement; the
+clock-tree stage and the router's settings that changed come after it. The lock check
+could not compare, since the clone had no sibling folder with the locked limits.
