@@ -13,12 +13,13 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-This document describes release 1.0 (commit ``88c0640``): both levels give SIGNOFF
+This document describes release 1.1 (commit ``0c72eab``): both levels give SIGNOFF
 PASS in their ``signoff run --release`` runs and in the whole runs of ``make signoff``
-before them, on one build from a clean checkout (*Release 1.0*). The figures below come
-from those runs and the own checks of that ``make signoff``, which gave the same figures
-as the earlier one recorded in *Make signoff from a clean checkout*, unless another run
-is named beside them. Limitations are listed at the end.
+before them, on one build from a clean checkout (*Release 1.1*). The figures below come
+from those runs and the own checks of that ``make signoff``, unless another run is
+named beside them. Release 1.1 changes the top's layout only (*Release 1.1: area and
+power recovery in the cluster's top*); the RTL, the tile, the pins and the budgets are
+those of release 1.0. Limitations are listed at the end.
 
 Hand-off files
 --------------
@@ -334,9 +335,14 @@ Clocks
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. Every clock has 30 ps of
 setup and 8 ps of hold uncertainty in the constraints.
 
-``clk`` reaches the cluster's port registers 487 to 522 ps after its pin at SS, with
-a skew of 35 ps (own targets check); its mean arrival at the registers is 495 ps at
-SS, 380 ps at TT and 315 ps at FF. ``pclk`` and ``tck`` reach their registers at about
+``clk`` reaches the cluster's port registers 459 to 532 ps after its pin at SS (own
+targets check); its mean arrival at the registers is 508 ps at SS, 388 ps at TT and
+321 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked about
+35 ps ahead of that mean at SS (29 ps at FF), which cuts the hold buffers at those
+inputs; every port register stays within 5% of the period (55.6 ps) of the mean at
+every corner, 48.6 ps at most (sign-off's ``clocks`` check). The budgets below still
+count from the mean, and the cluster's Liberty views carry the registers' own
+arrivals. ``pclk`` and ``tck`` reach their registers at about
 73 and 66 ps at SS (sign-off's ``clocks`` check, rerun of commit ``c90dd98``).
 
 Port budgets
@@ -513,14 +519,14 @@ cluster), over its steady window from 3,797.3 to 6,074.7 ns.
      - drop per rail
      - limit
    * - workload, sign-off
-     - 127.6 mW (21.84 mW in the top)
+     - 127.0 mW (21.16 mW in the top)
      - 26.45 mW
-     - cluster VDD 0.85%, VSS 0.96%; tile 0.29%
+     - cluster VDD 0.84%, VSS 0.96%; tile 0.29%
      - cluster 1.8%, tile 0.6%
    * - 1.25 x full-rate FP4, each SRAM at 1.5 mW, own drop check
-     - 146.25 mW
+     - 145.47 mW
      - 31.13 mW
-     - cluster VDD 0.83%, VSS 0.46%; tile 0.49%; together VDD 1.32%, VSS 0.96%
+     - cluster VDD 0.81%, VSS 0.49%; tile 0.49%; together VDD 1.29%, VSS 0.98%
      - cluster 2.25%, tile 0.75%, together 3%
 
 Both analyses feed each bump at the same points: three along each M9 strap under its
@@ -535,44 +541,44 @@ Timing and size
    * - figure
      - value
    * - cluster setup, every mode at SS
-     - met, +0.3 ps, the worst end a scan lockup latch that borrows
+     - +140.2 ps, no latch borrows
    * - cluster hold, every mode at FF
-     - +10.4 ps
+     - +9.6 ps
    * - flat timing across tiles and top, every mode
-     - setup met, hold +10.4 ps
+     - setup +61.1 ps, hold +9.3 ps
    * - tile setup and hold, routed
      - +61.6 ps, +9.8 ps
    * - clock-pin slew at TT, cluster and tile
-     - 35.5 ps and 46.7 ps (limit 60 ps)
+     - 32.0 ps and 46.7 ps (limit 60 ps)
    * - routed cells
-     - 32,720 in the top, 49,626 a tile (without tap and fill cells)
+     - 26,023 in the top, 49,626 a tile (without tap and fill cells)
    * - SLVT share
-     - 4.4% of all cells
+     - 4.2% of all cells
    * - cluster routing
-     - 2 gcells of global overflow, no detailed routing violation
+     - 1 gcell of global overflow, no detailed routing violation
 
 Known limitations
 -----------------
 
 Nothing stands in ``signoff/pending``. The tile and the cluster each give SIGNOFF PASS
-in their release runs (*Release 1.0*), and the own checks and production tests pass on
+in their release runs (*Release 1.1*), and the own checks and production tests pass on
 the same databases.
 
 Other limitations:
 
-* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random; three
-  further draws (``--seed 2`` to ``4``) also passed (*Release 1.0*). How far the draws
-  overlap was not counted, and the other windows have not been checked.
-* Hold buffers: 4,233 in the top, 82% of them on the input ports ``pt_in_data`` and
-  ``ld_data``, whose registers are clocked about 40 ps after the mean arrival that
-  the port budgets count from (*Cluster closure*).
+* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random. On release
+  1.0 three further draws (``--seed 2`` to ``4``) also passed (*Release 1.0*); on
+  release 1.1 only the release run's draw ran. How far the draws overlap was not
+  counted, and the other windows have not been checked.
+* Hold buffers: 2,091 in the top, 827 of them on ``pt_in_data``, whose registers take
+  about three a bit even when clocked 35 ps ahead of the mean (*Release 1.1: area and
+  power recovery in the cluster's top*).
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
 * All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
   0x000; the chip's test tells copies apart by their place in its JTAG chain.
-* The cluster's setup slack at SS, +0.3 ps, is met through a lockup latch that borrows.
-* Global routing of the cluster leaves 2 gcells of overflow; detailed routing resolves
-  them with no violation.
+* Global routing of the cluster leaves 1 gcell of overflow; detailed routing resolves
+  it with no violation.
 * ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
   the neighbor's data in scan shift or capture.
 * APB write data bits 31 to 25 are not stored by any register.

@@ -30,7 +30,7 @@ Runs
        first way of choosing the tree net
    * - ``trial lead 40``
      - the same flow with 40 ps, built from a work tree that was not kept; figures from
-       its logs and from ``signoff run --only timing`` on it
+       its logs, the cell classes of its layout and ``signoff run --only timing`` on it
    * - ``trial split tree``
      - a second root near the clock pin for the south half (item 2), from a work tree
        that was not kept; figures from its logs
@@ -120,6 +120,37 @@ Before and after
      - +0.3 ps (a borrowing latch), +10.4 ps
      - +140.2 ps, +9.6 ps
 
+.. list-table:: Hold buffers by path class, runs release_1.0 and release_1.1
+   :header-rows: 1
+
+   * - path class
+     - release_1.0
+     - release_1.1
+   * - input ports
+     - 3,491
+     - 1,251
+   * - shift paths
+     - 249
+     - 320
+   * - tile to top
+     - 223
+     - 250
+   * - SRAM pins
+     - 218
+     - 203
+   * - top to top
+     - 47
+     - 67
+   * - output ports
+     - 5
+     - 0
+   * - total
+     - 4,233
+     - 2,091
+
+The classes other than the input ports grew by 98 buffers together; which repair
+rounds added them was not traced.
+
 Counts are from ``make cell-classes`` on ``9_eco``, margins and arrivals from
 ``make timing-margin`` (router's timer, sign-off's extraction, the tile's Liberty
 views), the rest from the sign-off command and the own drop check.
@@ -131,10 +162,10 @@ Cause. The port budgets count from the mean clock arrival at the top's registers
 taken at a reference pin. In release 1.0 the registers behind ``pt_in_data`` were
 clocked 11 ps after that mean at SS and 14 ps after it at FF, and those behind
 ``ld_data`` about level with it; with the 5% derates, a register's late arrival at FF
-stood 40 to 61 ps after the reference's early one, where the hold budget starts. A
+stood 37 to 61 ps after the reference's early one, where the hold budget starts. A
 ``pt_in_data`` bit has about 12 ps of data path from its pin to its register, so each
 bit took 9 to 11 hold buffers (2,474 in all), and the repair on estimated routes left
-them 65 to 69 ps over the need.
+them 65 to 69 ps of slack, where it aims at 15 ps.
 
 Fix. ``flow/clock_early.tcl``, run in the clock-tree stage after the tree is built,
 gives each leaf of the two groups a leaf of its own beside its registers, hung on the
@@ -149,8 +180,9 @@ load stream within 9.3 ps.
 
 The lead is bounded by sign-off: registers on port paths must be clocked within 5% of
 the period (55.55 ps) of their mean at every corner. At 40 ps (``trial lead 40``) the
-input-port hold buffers fell to 960, but three load-stream registers stood 55.649 ps
-ahead of the mean after routing, and the ``clocks`` check failed. At 30 ps with the
+input-port hold buffers fell to 960, but three port registers stood more than 55.55 ps ahead
+of the mean after routing, the worst ``u_load.in_data[166]`` at 55.649 ps, and the
+``clocks`` check failed. At 30 ps with the
 first search, which stopped after four candidates (``trial lead 30``), some load-stream
 leaves stayed 18.6 ps after their aim, and 1,752 buffers remained. With the search
 above, 35 ps gives 1,251 and passes: 48.6 ps at SS and 41.3 ps at FF, at
@@ -159,9 +191,11 @@ above, 35 ps gives 1,251 and passes: 48.6 ps at SS and 41.3 ps at FF, at
 What is left. The ``pt_in_data`` registers now take about three buffers a bit (827).
 At FF the late arrival at such a register is 301.8 ps against the reference's early
 arrival of 299.3 ps: the 35 ps lead at SS, 29 ps at FF, is eaten by the derates on a
-tree of 16 to 22 stages (37 ps between early and late at one pin at FF). Clearing the
-rest would need about 20 ps more lead at FF, past the bound above, or a shorter tree
-(item 2).
+tree of 14 to 22 stages (37 ps between early and late at one pin at FF). Such a bit reads -4.4 ps
+without its two buffers, and the repair aims at +15 ps (the margin for the 4 to 6 ps
+that hold inside the cluster reads worse flat, and for the estimated routes), so
+clearing the rest would need about 20 ps more lead at FF, past the bound above, or a
+shorter tree (item 2).
 
 Setup cost, from ``make timing-margin`` in mode func (ps):
 
@@ -172,33 +206,33 @@ Setup cost, from ``make timing-margin`` in mode func (ps):
      - check
      - release_1.0
      - release_1.1
-   * - from ``pt_in_data`` (budget 600 ps) into stage A
+   * - from ``pt_in_data`` (input delay 390 ps) into stage A
      - setup, SS
      - 255.9
-     - 292.5
+     - 293.2
    * - from stage A on
      - setup, SS
      - 121.0
-     - 266.2
-   * - from ``ld_data`` (budget 390 ps) into ``u_load.in_data``
+     - 268.2
+   * - from ``ld_data`` (input delay 600 ps) into ``u_load.in_data``
      - setup, SS
      - 92.0
-     - 189.3
+     - 185.2
    * - from ``u_load.in_data`` on
      - setup, SS
      - 213.9
-     - 351.9
+     - 341.8
    * - from ``pt_in_data`` into stage A
      - hold, FF
      - 60.0
-     - 12.4
+     - 17.7
    * - from ``ld_data`` into ``u_load.in_data``
      - hold, FF
      - 16.0
-     - 11.3
+     - 10.6
 
 The input paths lose the lead on the clock but gain more where their hold buffers
-went: the worst input setup path rose from +92.0 to +189.3 ps. The paths that leave the
+went: the worst input setup path rose from +92.0 to +185.2 ps. The paths that leave the
 early registers gain the lead.
 
 Item 2: the top's clock tree
@@ -216,9 +250,10 @@ The trunk runs west along the north edge and down the west edge to its first bra
 mid height (stage 4, 178 ps at SS), then each half runs to its band and along it. The
 tiles cover most of the die, so the trunk keeps to the bands and channels: a path from
 the pin to a flip-flop is 781 um long, summed over its hops, against 165 um in a straight
-line (801 um in release 1.0). Of the mean 508 ps, about 141 ps come after the tiles' pins
-branch off; they put the top's registers level with the registers inside the tiles,
-whose own insertion is 155 ps. The rest is the trunk's detour and the distribution to
+line (801 um in release 1.0). The top's flip-flops are clocked 141 ps after the tiles'
+pins on average, which puts them level with the registers inside the tiles, whose own
+insertion is 155 ps; that share is an upper bound on what the balance costs, since the
+same stages also reach the far flip-flops. The rest is the trunk's detour and the distribution to
 5,398 flip-flops and 128 clock gates.
 
 Attempts at a shorter tree, each judged at the clock-tree stage or after routing:
@@ -227,14 +262,12 @@ Attempts at a shorter tree, each judged at the clock-tree stage or after routing
    first, and the tree of the rest built onto it. The mean arrival at the clock-tree
    stage fell from 513 to about 381 ps. Routed with the spans first and leads of 40 ps,
    the top had 26,889 cells and 2,881 hold buffers (1,845 on input ports), against
-   25,840 and 1,891 with the single tree at the same lead (``trial lead 40``): the two
-   halves' arrivals differ more, and hold repair between them grew more than the
-   derates saved.
+   25,840 and 1,891 with the single tree at the same lead (``trial lead 40``). Which
+   paths took the extra hold buffers was not traced.
 2. A root in a strip along the west edge, near the trunk's first branch: arrivals at the
    clock-tree stage spread from 317 to 500 ps, and hold repair grew; it was not routed.
 3. Clock wires on M4 to M6 in place of the default layers: the setup slack on global
-   routes fell by 278 ps, since the lower layers carry the signal wires that the
-   clock's double spacing then pushes aside; it was not routed.
+   routes fell by 278 ps; the cause was not traced, and it was not routed.
 
 The tree therefore stays as the tree builder makes it, with its 16 to 22 stages, and
 the OCV that the derates charge on it is what limits item 1. The tile's own insertion

@@ -33,3 +33,10 @@ make_signoff cluster after the tile,mxu_cluster,whole sign-off passed,0.000 (lat
 release_1.0 tile,mxu_tile,release sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.0.rst
 release_1.0 cluster,mxu_cluster,release sign-off passed,0.000 (latch borrows),0.000,0.010,2 gcells,0,119860 die,32720,3.6,release_1.0.rst
 ci_run sixth,both,early sign-off,,,,,,,,,ci_run.rst
+release_1.0 layout rebuilt for comparison,mxu_cluster,ECO and sign-off extraction,0.092 (true margin),0.000,0.010,2 gcells,0 (router),119860 die,32724 (cell classes),,cluster_area_recovery.rst
+trial lead 30 (commit d49b99d),mxu_cluster,ECO,,,,1 gcell,0 (router),119860 die,26563 (cell classes),,cluster_area_recovery.rst
+trial lead 35 with the search to the aim,mxu_cluster,sign-off timing checks passed,0.140,0.000,0.010,1 gcell,0 (router),119860 die,26031 (cell classes),,cluster_area_recovery.rst
+make_signoff 1.1 tile,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.1.rst
+make_signoff 1.1 cluster,mxu_cluster,whole sign-off passed,0.140,0.000,0.010,1 gcell,0,119860 die,26023,2.0,release_1.1.rst
+release_1.1 tile,mxu_tile,release sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.1.rst
+release_1.1 cluster,mxu_cluster,release sign-off passed,0.140,0.000,0.010,1 gcell,0,119860 die,26023,2.0,release_1.1.rst
