@@ -567,8 +567,8 @@ the same databases.
 Other limitations:
 
 * Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random. On release
-  1.0 three further draws (``--seed 2`` to ``4``) also passed (*Release 1.0*); on
-  release 1.1 only the release run's draw ran. How far the draws overlap was not
+  1.1 a further draw (``--seed 2``) also passed (*Release 1.1*), and on release 1.0
+  three (``--seed 2`` to ``4``, *Release 1.0*). How far the draws overlap was not
   counted, and the other windows have not been checked.
 * Hold buffers: 2,091 in the top, 827 of them on ``pt_in_data``, whose registers take
   about three a bit even when clocked 35 ps ahead of the mean (*Release 1.1: area and

@@ -204,10 +204,26 @@ sources, fixed by the commit; the 84 of them in the record are equal to those of
 commit ``0c72eab``) and found no difference. Release 1.0's
 record, ``runs/release_1.0.csv``, stays beside it.
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC judges windows drawn at random. Further draws with ``--only drc
+--seed 2``, on the same build, after the release runs, side by side:
+
+.. code-block:: text
+
+   mxu_cluster --seed 2 -j 7: PASS  drc  3 of 3 items passed, 2387 s
+                              the deck ran on 244 of the die's 1216 windows
+   mxu_tile    --seed 2 -j 5: PASS  drc  3 of 3 items passed, 653 s
+                              the deck ran on 45 of the die's 225 windows
+
+How far the draws overlap was not counted; windows outside every draw have not been
+checked.
+
 What was not run
 ----------------
 
-* No further DRC draws (``--seed``) for this release.
+* DRC windows outside the two draws of each level.
 * The layouts were not rebuilt a second time to compare with the release record here;
   ``make release-check`` was run only on the build that made it. The trial layout of
   the same flow, built earlier in a separate work tree, gave the same ``9_eco.def``

@@ -136,9 +136,9 @@ Open, each with its figure and reason:
   14,000 (sign-off's count of the synthesized netlists); the reason, by unit, is in
   `runs/synthesis.rst`.
 - Sign-off's DRC draws windows at random: 45 of the tile's 225 and 244 of the
-  cluster's 1,216 in a run. On release 1.0 further draws (tile two, cluster three)
-  also passed (`runs/release_1.0.rst`); on release 1.1 only the release runs' own
-  draw ran. Windows outside every draw have not been checked.
+  cluster's 1,216 in a run. On release 1.1 one further draw of each level also
+  passed (`runs/release_1.1.rst`), as did two of the tile and three of the cluster on
+  release 1.0. Windows outside every draw have not been checked.
 - The SRAM is the kit's abstract with a typical view only; its timing carries a 10%
   derate, and the figures that rest on it are estimates.
 - All 512 copies of the cluster answer with the same IDCODE, 0x14D58001, whose
