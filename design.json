@@ -28,6 +28,7 @@
   "rtl/mxu_drain.sv",
   "rtl/mxu_apb_bridge.sv",
   "rtl/mxu_regs.sv",
+  "rtl/mxu_id_cell.sv",
   "rtl/mxu_tap.sv",
   "rtl/mxu_mbist.sv",
   "rtl/mxu_passthru.sv",

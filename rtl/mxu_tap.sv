@@ -53,6 +53,16 @@ module mxu_tap (
   logic        start_pending;
   logic        result_valid;
   logic [25:0] mbist_capture;
+  logic [31:0] idcode;
+
+  // IDCODE with its version and manufacturer bits on cells of their own, so that metal can set them
+  for (genvar i = 0; i < 32; i++) begin : g_idcode
+    if (i >= 1 && i <= 11 || i >= 28) begin : g_cell
+      mxu_id_cell #(.VALUE(IDCODE_VALUE[i])) u_cell (.y(idcode[i]));
+    end else begin : g_fixed
+      assign idcode[i] = IDCODE_VALUE[i];
+    end
+  end
 
   // follow TMS
   always_comb begin
@@ -136,7 +146,7 @@ module mxu_tap (
       dr_shift <= 32'd0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:    dr_shift <= IDCODE_VALUE;
+        IR_IDCODE:    dr_shift <= idcode;
         IR_TESTSETUP: dr_shift <= {31'd0, scan_mode};
         IR_MBIST:     dr_shift <= {6'd0, mbist_capture};
         default:      dr_shift <= 32'd0;

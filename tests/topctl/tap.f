@@ -1,4 +1,5 @@
 +incdir+tests/topctl
 rtl/sync_2ff.sv
+rtl/mxu_id_cell.sv
 rtl/mxu_tap.sv
 tests/topctl/tap_tb.sv
