@@ -29,9 +29,11 @@ $(TILE)/1_synth.v: $(TILE_RTL) tools/synth.tcl flow/kit.tcl constraints/mxu_tile
 	$(call synthesize,mxu_tile,$(TILE),constraints/mxu_tile_flow.sdc,,$(TILE_RTL))
 	$(PYTHON) scripts/cell_report.py $@ --depth 2 | tee $(TILE)/synth_report.txt
 
-$(CLUSTER)/1_synth.v: $(CLUSTER_RTL) tools/synth.tcl flow/kit.tcl constraints/mxu_cluster.sdc constraints/mxu_cluster_flow.sdc
+$(CLUSTER)/1_synth.v: $(CLUSTER_RTL) tools/synth.tcl flow/kit.tcl constraints/mxu_cluster.sdc constraints/mxu_cluster_flow.sdc \
+		flow/id_cells.py
 	mkdir -p $(CLUSTER)
-	$(call synthesize,mxu_cluster,$(CLUSTER),constraints/mxu_cluster_flow.sdc,mxu_tile,$(CLUSTER_RTL))
+	$(call synthesize,mxu_cluster,$(CLUSTER),constraints/mxu_cluster_flow.sdc,mxu_tile mxu_id_cell,$(CLUSTER_RTL))
+	$(PYTHON) flow/id_cells.py $@
 	$(PYTHON) scripts/cell_report.py $@ | tee $(CLUSTER)/synth_report.txt
 
 # Floorplan: the generator writes outline, macro and pin commands, the router runs them
@@ -51,7 +53,7 @@ build/flow/%/4_scan.odb: build/flow/%/3_power.odb flow/scan_swap.tcl flow/load.t
 	STAGE_INPUT=3_power.odb $(call layout,$*,flow/scan_swap.tcl,build/flow/$*/4_scan.log)
 
 # Placement, scan stitching and repair
-build/flow/%/5_place.odb: build/flow/%/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/long_links.tcl flow/load.tcl \
+build/flow/%/5_place.odb: build/flow/%/4_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/long_links.tcl flow/spares.tcl flow/load.tcl \
 		constraints/%_flow.sdc
 	STAGE_INPUT=4_scan.odb $(call layout,$*,flow/place.tcl,build/flow/$*/5_place.log)
 	$(call layout_log_check,build/flow/$*/5_place.log)

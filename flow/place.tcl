@@ -46,8 +46,13 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Spare and identification cells, legalized with the rest
+source flow/spares.tcl
+insert_spares
 detailed_placement
 check_placement -verbose
+report_spares $reports/5_place_spares.txt
 
 # Supplies of the new cells, and every supply pin on its net
 global_connect
