@@ -3,6 +3,8 @@
 source flow/load.tcl
 set reports $build/reports
 file mkdir $reports
+source flow/spares.tcl
+keep_identification_cells
 
 # Routing layers for congestion estimates
 if {$level eq "mxu_tile"} {
@@ -48,7 +50,6 @@ repair_design
 repair_timing -setup -setup_margin 10
 
 # Spare and identification cells, legalized with the rest
-source flow/spares.tcl
 insert_spares
 detailed_placement
 check_placement -verbose

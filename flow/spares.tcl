@@ -103,6 +103,21 @@ proc spare_place_row {insts x y} {
     }
 }
 
+# Identification cells and their nets, kept from repair, which would merge ties that hold the same value
+proc keep_identification_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "u_tap.g_idcode*u_cell_*" [$inst getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 # Insert the spare groups before legalization
 proc insert_spares {} {
     global level spare_masters spare_grid_groups spare_control_groups
