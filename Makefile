@@ -78,6 +78,19 @@ check-floorplan: $(TILE)/5_place.def $(CLUSTER)/5_place.def
 	$(PYTHON) scripts/check_floorplan.py mxu_tile $(TILE)/5_place.def
 	$(PYTHON) scripts/check_floorplan.py mxu_cluster $(CLUSTER)/5_place.def --tile-def $(TILE)/5_place.def
 
+# Spare and identification cells of both final levels, and what they cost
+SPARE_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+	asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+SPARE_LIBS = $(foreach lib,AO_RVT_TT_nldm_211120 INVBUF_RVT_TT_nldm_220122 OA_RVT_TT_nldm_211120 \
+	SIMPLE_RVT_TT_nldm_211120,--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib).lib.gz)
+.PHONY: spare-cost
+spare-cost:
+	mkdir -p build/scripts/spares
+	$(PYTHON) scripts/spare_cost.py $(TILE)/$(TILE_FINAL).def --level mxu_tile $(SPARE_LEFS) $(SPARE_LIBS) \
+		--json build/scripts/spares/mxu_tile.json
+	$(PYTHON) scripts/spare_cost.py $(CLUSTER)/$(CLUSTER_FINAL).def --level mxu_cluster $(SPARE_LEFS) $(SPARE_LIBS) \
+		--lef $(TILE)/final_views/mxu_tile.lef --json build/scripts/spares/mxu_cluster.json
+
 # Constraints and taps of both levels by the sign-off command, before routing
 SIGNOFF_JOBS ?= $(THREADS)
 early: early-tile early-cluster
@@ -110,6 +123,8 @@ clean-flow:
 -include flow/route.mk
 -include tests/tests.mk
 -include scripts/scripts.mk
+-include flow/logic_eco.mk
+-include tests/eco/eco.mk
 
 # Every level to GDS, the sign-off command at each level, the tile first, since the cluster's levels
 # check reads the tile's passed run, then the own checks and the production tests on the final
@@ -131,7 +146,7 @@ signoff: tile-final cluster-final
 # Release record: checksums of the GDS, DEF, netlists, views and parasitics that the release runs
 # read and wrote, from their reports (RELEASE_RUNS lists LEVEL=RUN_DIR pairs); release-check compares
 # a rebuild and its sign-off runs with the committed record.
-RELEASE_RECORD ?= runs/release_1.1.csv
+RELEASE_RECORD ?= runs/release_1.2.csv
 RELEASE_RUNS ?=
 .PHONY: release-record release-check
 release-record:

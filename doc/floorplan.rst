@@ -300,3 +300,85 @@ placement order, walking bands 5.4 um high in alternating directions.
 A lockup latch is open while the clock of the flop before it is low, so it holds the
 shifted bit for half a cycle across the skew between the two trees. The chains are
 equal within one flop, well within the 2% of the requirement.
+
+Spare cells
+-----------
+
+Both levels carry spare gates, so that a late logic fix can be made in metal alone
+and the base layers kept. ``flow/spares.tcl`` inserts them after placement's repair
+and before legalization, so that the legalizer puts them on free sites among the
+logic, and they stay in place through the clock tree, routing and fill. A group holds
+eleven gates and one ``TIELOx1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - use in a fix
+   * - ``INVx2``
+     - 2
+     - an inversion, or a select's complement for the multiplexer
+   * - ``BUFx2``
+     - 1
+     - a buffer or a short delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - AND and OR functions, with or without an inversion
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gated set or clear in front of a register, a term added to a condition
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer, with one of the inverters on its select
+   * - ``XOR2x1``
+     - 1
+     - a compare bit, a parity bit or a polarity change
+
+Every input is on the group's tie net (``spare_NNN_tie0``) and every output is open,
+so a spare draws only leakage and no input floats. The gates and their tie nets carry
+dont_touch, so that repair neither sizes, buffers nor removes them. The groups hold no
+flip-flop. A spare flop would need a clock from a leaf of the tree and a place on a
+scan chain, and a clock connection made in metal changes the tree's balance, which a
+fix on frozen base layers cannot restore. A fix that needs new state is therefore a
+change of the base layers.
+
+The spares are about 1% of each level's cells. A typical late fix takes one to ten
+gates, so 1% leaves room for several tens of fixes over a level, with every group of
+the control logic able to serve a few. Two thirds of the groups stand on an even grid
+over the standard cells: the core is cut into squares and each square that holds
+cells gets one group, at the cell nearest its centre, so the tiles and SRAMs get none.
+The other groups stand among the control logic, one at the centre of each slice of
+its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups on the grid
+     - groups among the control logic
+   * - tile
+     - 24
+     - 6 in the tile's control (``u_ctrl``), 4 in the activation scale store
+       (``u_act_scale``), 1 in each lane's weight scale store
+   * - top
+     - 15
+     - 2 each in the APB registers, the sequencer, the drain, the TAP and the MBIST
+       controller
+
+Placement prints each group's place and writes every spare with its place to
+``reports/5_place_spares.txt``, and ``scripts/spare_cost.py`` counts what the spares
+cost on a level's final DEF (*Release 1.2* in the README gives the figures).
+
+Identification cells
+~~~~~~~~~~~~~~~~~~~~
+
+The version field (bits 31 to 28) and the manufacturer field (bits 11 to 1) of the
+IDCODE come from cells of their own. Each bit is an ``mxu_id_cell`` in the TAP, which
+synthesis keeps as a black box, and ``flow/id_cells.py`` builds each as a pair of a
+``TIEHIx1`` (``u_tap.g_idcode[i].g_cell.u_cell_high``) and a ``TIELOx1``
+(``..._low``), with the bit's net on the cell that its value names. Placement keeps
+the 30 cells and their nets from repair and puts them in one block beside the TAP. A
+change of metal alone moves a bit's net to the other cell of its pair, which sets
+that bit either way. *Integration notes*, section *Test modes*, tells you how the chip
+sets its codes.

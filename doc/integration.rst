@@ -473,8 +473,19 @@ The cluster has no boundary-scan register, because it has no pads. Its TAP follo
 IEEE 1149.1 with a 4-bit instruction register and sits on the chip's JTAG daisy
 chain. Each cluster adds 4 bits to the chain's instruction length and 1 bit in
 BYPASS. ``jtag_tdo`` is driven low outside Shift-IR and Shift-DR, never left
-floating. Every copy returns the same IDCODE, 0x14D5_8001, so the copies cannot be
-told apart by IDCODE.
+floating. Every copy returns the same IDCODE, 0x14D5_8001 (version 1, part number
+0x4D58, manufacturer 0x000), so the copies cannot be told apart by IDCODE.
+
+The version and manufacturer fields can be set in metal alone. Each of their 15 bits
+is a pair of tie cells beside the TAP, with the bit on the cell that its value names
+(*Floorplan, power grid and scan*, section *Identification cells*). To give the chip
+its JEDEC manufacturer code, or to step the version with a metal revision, change
+``IDCODE_VALUE`` in ``rtl/mxu_tap.sv`` in a patch, run the logic ECO flow on the
+released cluster (``make eco-cluster ECO_PATCH=<patch>``), which moves each changed
+bit's net to the other cell of its pair, and sign off the result with the ECO's
+configuration. The base layers stay those of the release. All 512 copies share one
+layout, so they all carry the new code, and the chip's test still tells them apart by
+their place in its JTAG chain. The part number and bit 0 are fixed in the base layers.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +587,8 @@ Other limitations:
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
 * All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
-  0x000; the chip's test tells copies apart by their place in its JTAG chain.
+  0x000 until the chip sets it in metal (section *Test modes*); the chip's test tells
+  copies apart by their place in its JTAG chain.
 * Global routing of the cluster leaves 1 gcell of overflow; detailed routing resolves
   it with no violation.
 * ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
