@@ -23,3 +23,23 @@ if {$::env(LEVEL) eq "mxu_cluster"} {
         set detailed_route_options [list -first_nets $span_names]
     }
 }
+
+# Crosstalk terms in the timer, for the crosstalk timing report
+# The aim's other factors stay at 1 or 0 and its fitted terms are left out, so that the terms are the only
+# change against plain timing. Virtual clocks keep the latency that the constraints give them.
+proc crosstalk_terms {state} {
+    switch -- $state {
+        plain {
+            set_signoff_aim -off
+            set_signoff_parts -reset
+        }
+        off - on {
+            set_signoff_aim -share 1 -early 1 -stacks 0 -pins 0 -ports 0 -coupling 2
+            align_virtual_clocks -stop
+            set_signoff_parts -fitted_terms 0 -crosstalk_terms [expr {$state eq "on"}]
+        }
+        default {
+            error "crosstalk_terms: state $state is none of plain, off and on"
+        }
+    }
+}
