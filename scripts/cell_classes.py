@@ -20,7 +20,10 @@ SRAM_LIB = f"{PLATFORM}/lib/NLDM/fakeram_256x64.lib"
 TILE_LIB = "build/flow/mxu_tile/final_views/mxu_tile_SS.lib"
 TILE_LEF = "build/flow/mxu_tile/final_views/mxu_tile.lef"
 SRAM_LEF = f"{PLATFORM}/lef/fakeram_256x64.lef"
+KIT_LIBRARIES = {os.path.basename(path) for path in KIT_LIBS}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^(spare_\d+)_")
+IDENTIFICATION = re.compile(r"^u_tap\.g_idcode\[\d+\]\.g_cell\.u_cell_(high|low)$")
 CONE_LIMIT = 400
 LINK_SPAN = 100.0
 STARTED = time.time()
@@ -432,6 +435,8 @@ class Design:
 
 CLASSES = [
     ("tap cells", r"^(TAP_|PHY_EDGE_ROW_)"),
+    ("spare", SPARE.pattern),
+    ("identification", IDENTIFICATION.pattern),
     ("tie cells", r"master:^TIE(HI|LO)"),
     ("fill", r"^FILLER_"),
     ("clock tree", r"^(clkbuf_|clkload|leaf_split_\d|clock_early_)"),
@@ -512,6 +517,10 @@ def check_cell(class_name, design, instance, clocks, places, scan_lockup):
         return kind == "physical" and not design.pins.get(instance)
     if class_name == "tie cells":
         return kind == "constant" and not on_clock
+    if class_name == "spare":
+        return spare_unused(design, instance)
+    if class_name == "identification":
+        return kind == "constant" and not on_clock
     if class_name == "clock tree":
         return kind in ("buffer", "inverter") and design.input_net(instance) in clocks
     if class_name == "port buffers":
@@ -532,6 +541,39 @@ def check_cell(class_name, design, instance, clocks, places, scan_lockup):
     if class_name == "hold repair":
         return kind == "buffer" and not on_clock and len(design.output_nets(instance)) == 1
     return True
+
+
+def spare_unused(design, instance):
+    """A spare gate with every input on its group's tie cell and no load, or that tie cell."""
+    group = SPARE.match(instance).group(1)
+    if instance == f"{group}_tie":
+        loads = [load for net in design.output_nets(instance) for load in design.loads.get(net, [])]
+        return design.kind[instance] == "constant" and all(name.startswith(f"{group}_") for name, _ in loads)
+    inputs = [design.pins[instance].get(pin) for pin in design.inputs.get(instance, [])]
+    ties = {design.driver(net) for net in inputs}
+    open_outputs = not any(design.loads.get(net) for net in design.output_nets(instance))
+    return bool(inputs) and None not in inputs and ties <= {(f"{group}_tie", "L"), (f"{group}_tie", "H")} \
+        and open_outputs
+
+
+def census(netlist, design):
+    """Instances by kind: tap and fill, macros, and the standard cells by what they are for."""
+    counts = collections.Counter()
+    macros = collections.Counter()
+    for name, (master, _, _) in netlist.instances.items():
+        if design.kind[name] == "physical":
+            counts["tap and fill"] += 1
+        elif design.cells[master]["library"] not in KIT_LIBRARIES:
+            macros[master] += 1
+        elif SPARE.match(name):
+            counts["spare"] += 1
+        elif IDENTIFICATION.match(name):
+            counts["identification"] += 1
+        else:
+            counts["logic"] += 1
+    counts["macros"] = sum(macros.values())
+    counts["standard"] = counts["logic"] + counts["spare"] + counts["identification"]
+    return counts, macros
 
 
 def macro_sizes(paths):
@@ -1369,12 +1411,19 @@ def run(args):
     lines = [f"Netlist {args.netlist} ({stage.name}) against {synth_path}"]
     if args.def_file:
         lines.append(f"DEF {args.def_file}")
-    physical = sum(1 for name in stage.instances if design.kind[name] == "physical")
+    # Count standard cells alone: the tiles and SRAMs are macros, counted apart as sign-off does
+    synth_counts, synth_macros = census(synth, synth_design)
+    stage_counts, stage_macros = census(stage, design)
+    physical = stage_counts["tap and fill"]
+    macro_text = ", ".join(f"{master} {count}" for master, count in sorted(stage_macros.items()))
     lines.append("")
-    lines.append(f"{'cells':28s} {'count':>8s}")
-    lines.append(f"{'synthesis':28s} {len(synth.instances):8d}")
-    lines.append(f"{'this stage':28s} {len(stage.instances):8d}")
-    lines.append(f"{'this stage, no tap or fill':28s} {len(stage.instances) - physical:8d}")
+    lines.append(f"{'cells':32s} {'synthesis':>10s} {'this stage':>11s}")
+    for label, key in (("standard cells, no tap or fill", "standard"), ("  logic", "logic"), ("  spare", "spare"),
+                       ("  identification", "identification"), ("macros", "macros"), ("tap and fill", "tap and fill")):
+        lines.append(f"{label:32s} {synth_counts[key]:10d} {stage_counts[key]:11d}")
+    lines.append(f"{'all instances':32s} {len(synth.instances):10d} {len(stage.instances):11d}")
+    lines.append(f"  macros: {macro_text or 'none'}")
+    lines.append("")
     lines.append(f"{'kept from synthesis':28s} {len(stage.instances) - len(added):8d}")
     for reason, count in sorted(changed.items()):
         lines.append(f"{'  ' + reason:28s} {count:8d}")
@@ -1446,6 +1495,8 @@ def run(args):
         "synthesis": synth_path,
         "def": args.def_file,
         "cells": {"synthesis": len(synth.instances), "stage": len(stage.instances), "physical": physical,
+                  "kinds": {"synthesis": dict(synth_counts), "stage": dict(stage_counts)},
+                  "macros": {"synthesis": dict(synth_macros), "stage": dict(stage_macros)},
                   "added": len(added), "removed": len(removed), "changed": dict(changed)},
         "added": {name: {"cells": entry["cells"], "checked": entry["checked"], "failed": entry["failed"],
                          "masters": dict(entry["masters"]), "def_sources": dict(entry["sources"])}

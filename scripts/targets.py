@@ -2,6 +2,7 @@
 """Targets that sign-off does not measure"""
 
 import argparse
+import collections
 import json
 import os
 import pathlib
@@ -14,6 +15,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+SPARE = re.compile(r"^spare_\d+_")
+IDENTIFICATION = re.compile(r"^u_tap\.g_idcode\[\d+\]\.g_cell\.u_cell_(high|low)$")
 SCAN_FLOP_EXTRA = 0.0729
 
 
@@ -121,6 +126,56 @@ def die_outline(limits):
     goals = tomllib.loads(pathlib.Path(limits).read_text()).get("goal", [])
     bounds = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2" and "max" in goal]
     return bounds[0] if bounds else None
+
+
+def netlist_instances(path):
+    instances = {}
+    for line in open(path):
+        found = INSTANCE.match(line)
+        if found and found[1] not in ("module", "input", "output", "inout", "wire", "assign"):
+            instances[found[2].lstrip("\\")] = found[1]
+    return instances
+
+
+def census(instances, standard, macros):
+    """Standard cells by what they are for, macros by master, and masters of no library; taps and fill aside."""
+    kinds = collections.Counter()
+    blocks = collections.Counter()
+    unknown = collections.Counter()
+    for name, master in instances.items():
+        if PHYSICAL.match(master):
+            continue
+        if master in macros:
+            blocks[master] += 1
+        elif master not in standard:
+            unknown[master] += 1
+        elif SPARE.match(name):
+            kinds["spare"] += 1
+        elif IDENTIFICATION.match(name):
+            kinds["identification"] += 1
+        else:
+            kinds["logic"] += 1
+    return kinds, blocks, unknown
+
+
+def check_cells(table, level, netlist, design, standard, macros, by_threshold):
+    # Count standard cells alone, as sign-off does: the tiles and SRAMs are macros and stand apart
+    kinds, blocks, unknown = census(netlist_instances(netlist), standard, macros)
+    placed = {name: master for name, (master, _, _, _) in design["components"].items()}
+    placed_kinds, placed_blocks, placed_unknown = census(placed, standard, macros)
+    cells = sum(kinds.values())
+    measured = (f"{cells} standard cells ({kinds['logic']} logic, {kinds['spare']} spare, "
+                f"{kinds['identification']} identification), macros apart: "
+                + (", ".join(f"{master} {count}" for master, count in sorted(blocks.items())) or "none"))
+    problems = []
+    if unknown or placed_unknown:
+        problems.append("masters in no library: " + ", ".join(sorted(set(unknown) | set(placed_unknown))))
+    if sorted((+kinds).items()) != sorted((+placed_kinds).items()) or blocks != placed_blocks:
+        problems.append(f"the DEF holds {sum(placed_kinds.values())} standard cells and "
+                        f"{sum(placed_blocks.values())} macros")
+    if cells != by_threshold:
+        problems.append(f"{by_threshold} standard cells by threshold")
+    table.add(f"{level} cells after layout (figure)", "; ".join([measured] + problems), cells > 0 and not problems)
 
 
 def check_tile(table, design, floorplan, sizes, outline):
@@ -242,12 +297,20 @@ def main():
               total > 0 and 100.0 * slvt / total <= 32.0)
 
     # Outlines and layers
-    lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-    lefs += [PLATFORM / "lef" / "fakeram_256x64.lef", pathlib.Path(args.tile_lef)]
-    sizes = lef_sizes(lefs)
+    kit_lefs = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+    macro_lefs = [PLATFORM / "lef" / "fakeram_256x64.lef", pathlib.Path(args.tile_lef)]
+    sizes = lef_sizes(kit_lefs + macro_lefs)
     print(f"targets: reading {args.tile_def} and {args.cluster_def}", flush=True)
     tile = read_def(args.tile_def)
     cluster = read_def(args.cluster_def)
+
+    # Cells of each level, from the netlist and the DEF
+    standard = set(lef_sizes(kit_lefs))
+    macros = set(lef_sizes(macro_lefs))
+    levels = (("mxu_tile", args.tile_netlist, tile), ("mxu_cluster", args.cluster_netlist, cluster))
+    for level, netlist, design in levels:
+        check_cells(table, level, netlist, design, standard, macros, sum(counts[level].values()))
+
     floorplan_def = floorplan_of(args)
     floorplan = read_def(floorplan_def) if floorplan_def else None
     check_tile(table, tile, floorplan, sizes, die_outline(args.tile_limits))
