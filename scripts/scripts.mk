@@ -74,6 +74,8 @@ TEST_OUT ?= build/scripts/test
 TEST_TILE_NETLIST ?= build/flow/mxu_tile/$(TILE_FINAL).v
 TEST_CLUSTER_NETLIST ?= build/flow/mxu_cluster/$(CLUSTER_FINAL).v
 TEST_VECTORS = $(TEST_OUT)/test_vectors.json
+# IDCODE that the TAP run expects, the release's unless a rehearsal sets another
+TEST_IDCODE ?= 0x14D58001
 MBIST_FAULTS ?= 7 21
 test_run = $(PYTHON) scripts/netlist_test.py $(TEST_CLUSTER_NETLIST) $(TEST_TILE_NETLIST) --vectors $(TEST_VECTORS) \
 	--simulate '$(call simulate_netlist,vector_tb,-f {files})'
@@ -92,7 +94,7 @@ test-netlist:
 # Chain order of the netlists, then the vector file from it
 test-vectors:
 	$(PYTHON) scripts/scan_sim.py $(TEST_CLUSTER_NETLIST) $(TEST_TILE_NETLIST) --out $(TEST_OUT) --trace-only
-	$(PYTHON) scripts/test_vectors.py --order $(TEST_OUT)/scan_chains.txt --out $(TEST_OUT)
+	$(PYTHON) scripts/test_vectors.py --order $(TEST_OUT)/scan_chains.txt --out $(TEST_OUT) --idcode $(TEST_IDCODE)
 
 test-tap test-mbist test-scan: test-%: check-script-tools test-vectors
 	$(test_run) --run $* --out $(TEST_OUT)/$*
@@ -128,4 +130,16 @@ MARGIN_RUN ?= current build
 timing-margin:
 	$(PYTHON) scripts/timing_margin.py $(MARGIN_DB) --tile-views $(MARGIN_TILE_VIEWS) \
 		--parasitics $(MARGIN_PARASITICS) --out $(MARGIN_OUT) --name '$(MARGIN_RUN)' \
+		--run '$(call layout,mxu_cluster,{script},{log})'
+
+# Setup and hold of the cluster with the router's crosstalk terms and without, on the sign-off run's extraction
+CROSSTALK_DB ?= $(MARGIN_DB)
+CROSSTALK_TILE_VIEWS ?= $(MARGIN_TILE_VIEWS)
+CROSSTALK_PARASITICS ?= $(CLUSTER_PARASITICS)
+CROSSTALK_OUT ?= $(SCRIPTS_OUT)/crosstalk
+CROSSTALK_RUN ?= current build
+.PHONY: crosstalk-timing
+crosstalk-timing:
+	$(PYTHON) scripts/crosstalk_timing.py $(CROSSTALK_DB) --tile-views $(CROSSTALK_TILE_VIEWS) \
+		--parasitics $(CROSSTALK_PARASITICS) --out $(CROSSTALK_OUT) --name '$(CROSSTALK_RUN)' \
 		--run '$(call layout,mxu_cluster,{script},{log})'
