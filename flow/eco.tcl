@@ -465,6 +465,34 @@ if {$level eq "mxu_cluster"} {
     }
 }
 
+# Spans that end at the channel can take no repeater over the tiles. Those that the rounds leave at the
+# threshold get the strongest buffer as their driver, and the nets at its pins are routed again.
+if {$level eq "mxu_cluster"} {
+    extract_and_time
+    set drivers {}
+    foreach span [slow_spans $span_threshold] {
+        set net [get_nets -of_objects [get_pins [lindex $span 0]]]
+        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+        if {$driver ni $drivers} {
+            lappend drivers $driver
+        }
+    }
+    if {[llength $drivers]} {
+        set before [net_pins]
+        global_route -start_incremental
+        foreach driver $drivers {
+            set cell [get_cells $driver]
+            unset_dont_touch $cell
+            replace_cell $cell BUFx24_ASAP7_75t_SL
+            set_dont_touch $cell
+            puts "eco: span driver $driver now BUFx24_ASAP7_75t_SL"
+        }
+        detailed_placement
+        check_placement -verbose
+        route_changed $before 5
+    }
+}
+
 # Fill again
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
