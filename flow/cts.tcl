@@ -30,23 +30,6 @@ set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_buffer $tree_buffer
 report_clock_skew -digits 1
 
-# Take the tree's routing rule off the hop into each tile's clock pin
-# The tree gives every net into the tiles double spacing. A tile's clock pin stands 0.29 um from its
-# reset pin, where the tile's obstruction leaves only the pins' own M5 tracks, so the ruled wire
-# cannot pass beside the reset wire and climbs to M7; at the south-west tile a supply strap covers
-# that gcell's M7, and global routing was left with one gcell of overflow there. The hop is a few um long.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mxu_tile"} {
-        continue
-    }
-    set net [[$inst findITerm clk] getNet]
-    if {[llength [$net getITerms]] == 2 && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        puts "cts: [$net getName] into [$inst getName]/clk without the tree's routing rule"
-    }
-}
-
 # Hang each SRAM on the nearest leaf of the tree
 # The leaves are the nets of tree buffers that drive no other tree buffer, reached from the SRAMs' own
 # clock net through tree buffers alone, so that no SRAM lands behind a clock gate. Leaves into a tile are
