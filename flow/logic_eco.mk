@@ -1,7 +1,7 @@
 # Logic ECO of a routed level on its spare cells
 
 # ECO_PATCH names a patch of the RTL, made from the repository's root (patch -p1). Each run starts from
-# the released layout of the level again: the tile's 8_final and the cluster's 9_eco.
+# the released layout of the level again: the ECO stage's 9_eco of each level.
 ECO_PATCH ?=
 ECO_TILE = build/eco/mxu_tile
 ECO_CLUSTER = build/eco/mxu_cluster

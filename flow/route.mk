@@ -6,7 +6,7 @@ KIT_GDS = $(FLOW_HOME)/platforms/asap7/gds
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # Each level's last stage: 9_eco where the level needs an ECO on the routed layout
-TILE_FINAL ?= 8_final
+TILE_FINAL ?= 9_eco
 CLUSTER_FINAL ?= 9_eco
 
 .PHONY: tile-final cluster-final final-views final-pictures

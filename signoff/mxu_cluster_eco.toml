@@ -64,7 +64,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "mxu_tile"
 lef = "$tile_views/mxu_tile.lef"
-gds = "build/flow/mxu_tile/8_final.gds"
+gds = "build/flow/mxu_tile/9_eco.gds"
 lib = { slow = "$tile_views/mxu_tile_SS.lib", typical = "$tile_views/mxu_tile_TT.lib", fast = "$tile_views/mxu_tile_FF.lib" }
 
 # Scan flops, chains and lockup latches are added after the floorplan

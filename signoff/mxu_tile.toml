@@ -5,8 +5,8 @@ design = "designs/mxu_tile.json"
 
 [files]
 synth = "build/flow/mxu_tile/1_synth.v"
-def = "build/flow/mxu_tile/8_final.def"
-gds = "build/flow/mxu_tile/8_final.gds"
+def = "build/flow/mxu_tile/9_eco.def"
+gds = "build/flow/mxu_tile/9_eco.gds"
 
 [[mode]]
 name = "func"

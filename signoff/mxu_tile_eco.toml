@@ -50,5 +50,5 @@ reason = "the scale pointers count entries modulo 64, where 64 entries and 0 ent
 
 # A metal-only change: the same cells in the same places as the release, and its pins and outline
 [frozen]
-start = "build/flow/mxu_tile/8_final.def"
+start = "build/flow/mxu_tile/9_eco.def"
 keep = ["base_layers", "pins", "outline"]
