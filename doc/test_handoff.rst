@@ -280,7 +280,7 @@ report or time-out.
 default the final stage of each level, and ``TEST_OUT`` the output folder.
 Each run leaves its log and a ``result.json`` in a folder of its own.
 
-On the final netlists (tile ``8_final``, cluster ``9_eco``) with the
+On the final netlists (``9_eco`` of both levels) with the
 behavioral SRAM model, the runs gave:
 
 .. list-table::

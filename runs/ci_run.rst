@@ -106,3 +106,16 @@ cluster's run); the layout group ended after 569 s (tile placed 41 s, equivalenc
 levels 375 s). Release 1.1 changes no file that CI runs up to placement; the
 clock-tree stage and the router's settings that changed come after it. The lock check
 could not compare, since the clone had no sibling folder with the locked limits.
+
+Eighth run
+----------
+
+At commit ``982dff0``, release 1.2's RTL and placement with spare and identification
+cells, in a fresh clone with an empty HOME and an environment cleared of all but
+``PATH``, beside two sign-off runs of the tile and one of the cluster on the same
+machine: ``6 passed, 0 failed`` in 1,349 s (22.5 minutes). The test command set the
+time; the layout group ended after 843 s (tile placed 54 s, equivalence 26 s, cluster
+placed 190 s, floorplan and scan targets 10 s, early sign-off of both levels 563 s).
+Later commits change the stages after placement (the tile's ECO stage), the sign-off
+configurations' final files, the views and documents, none of which CI runs. The lock
+check could not compare, since the clone had no sibling folder with the locked limits.

@@ -97,10 +97,11 @@ def main():
         if site not in sites:
             sys.exit(f"spare_cost: no LEF site {site}")
         rows_area += int(count_x) * int(count_y) * sites[site][0] * sites[site][1]
-    logic = [(name, master) for name, master in cells if not PHYSICAL.match(master)]
+    logic = [(name, master) for name, master in cells
+             if not PHYSICAL.match(master) and not master.startswith(("fakeram", "mxu_tile"))]
     spares = [(name, master) for name, master in logic if SPARE.match(name)]
     identification = [(name, master) for name, master in logic if IDENTIFICATION.match(name)]
-    print(f"spare_cost: {options.level}: {len(logic)} cells without taps and fill, "
+    print(f"spare_cost: {options.level}: {len(logic)} standard cells without taps and fill, "
           f"{len(spares)} spare cells, {len(identification)} identification cells", flush=True)
 
     def area(group):
@@ -110,8 +111,7 @@ def main():
         return sum(sizes[master][0] * sizes[master][1] for _, master in group)
 
     leakage = read_leakage(options.lib, sorted({master for _, master in spares + identification}))
-    standard = [cell for cell in logic if not cell[1].startswith(("fakeram", "mxu_tile"))]
-    standard_area = area(standard)
+    standard_area = area(logic)
     figures = {
         "level": options.level,
         "cells": len(logic),
