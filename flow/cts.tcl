@@ -79,13 +79,13 @@ foreach sram $srams {
 # Clock the registers behind the pass-through and load ports ahead of the mean
 # Their hold budgets count from the mean arrival, and with 5% derates on a 500 ps tree each bit missed hold
 # by 30 to 75 ps, about seven hold buffers a bit. Sign-off keeps registers on port paths within 5% of the
-# period (55.6 ps) of the mean at every corner. They come 35 ps ahead of it at SS here: at 40 ps, three of
-# them came 55.65 ps ahead after routing and failed that bound.
+# period (55.6 ps) of the mean at every corner. They come 25 ps ahead of it at SS here: at 35 ps, on the tile
+# with its ECO stage, 96 of them came up to 58.9 ps ahead after routing and failed that bound.
 if {$level eq "mxu_cluster"} {
     source flow/clock_early.tcl
     time_built_tree estimate_parasitics -placement
-    clock_early pass [get_cells u_passthru.stage_a*] 35.0
-    clock_early load [port_registers {ld_data* ld_valid ld_last}] 35.0
+    clock_early pass [get_cells u_passthru.stage_a*] 25.0
+    clock_early load [port_registers {ld_data* ld_valid ld_last}] 25.0
 }
 
 # Time the built tree and repair setup, then hold at the fast corner
