@@ -13,13 +13,13 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-This document describes release 1.1 (commit ``0c72eab``): both levels give SIGNOFF
-PASS in their ``signoff run --release`` runs and in the whole runs of ``make signoff``
-before them, on one build from a clean checkout (*Release 1.1*). The figures below come
-from those runs and the own checks of that ``make signoff``, unless another run is
-named beside them. Release 1.1 changes the top's layout only (*Release 1.1: area and
-power recovery in the cluster's top*); the RTL, the tile, the pins and the budgets are
-those of release 1.0. Limitations are listed at the end.
+This document describes release 1.2 (commit ``dc26852``): both levels give SIGNOFF PASS in
+``make signoff`` with the sign-off command's release bars, on one build from a clean
+checkout (*Release 1.2*). The figures below come from those runs and the own checks of
+that ``make signoff``, unless another run is named beside them. Release 1.2 adds spare
+cells to both levels and identification cells to the TAP, so that a late fix or a new
+IDCODE can be made in metal alone (section *Late changes in metal*); the function, the
+pins and the budgets are those of release 1.1. Limitations are listed at the end.
 
 Hand-off files
 --------------
@@ -335,12 +335,10 @@ Clocks
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. Every clock has 30 ps of
 setup and 8 ps of hold uncertainty in the constraints.
 
-``clk`` reaches the cluster's port registers 459 to 532 ps after its pin at SS (own
-targets check); its mean arrival at the registers is 508 ps at SS, 388 ps at TT and
-321 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked about
-35 ps ahead of that mean at SS (29 ps at FF), which cuts the hold buffers at those
-inputs; every port register stays within 5% of the period (55.6 ps) of the mean at
-every corner, 48.6 ps at most (sign-off's ``clocks`` check). The budgets below still
+``clk`` reaches the cluster's port registers 466 to 538 ps after its pin at SS (own
+targets check); its mean arrival at the registers is 503 ps at SS, 385 ps at TT and 319 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked about
+25 ps ahead of that mean at SS, which cuts the hold buffers at those inputs; every port register stays within 5% of the period (55.6 ps) of the mean at
+every corner, 37.5 ps at most (sign-off's ``clocks`` check). The budgets below still
 count from the mean, and the cluster's Liberty views carry the registers' own
 arrivals. ``pclk`` and ``tck`` reach their registers at about
 73 and 66 ps at SS (sign-off's ``clocks`` check, rerun of commit ``c90dd98``).
@@ -530,14 +528,14 @@ cluster), over its steady window from 3,797.3 to 6,074.7 ns.
      - drop per rail
      - limit
    * - workload, sign-off
-     - 127.0 mW (21.16 mW in the top)
-     - 26.45 mW
-     - cluster VDD 0.84%, VSS 0.96%; tile 0.29%
+     - 127.3 mW (21.11 mW in the top)
+     - 26.55 mW
+     - cluster VDD 0.85%, VSS 0.97%; tile 0.29%
      - cluster 1.8%, tile 0.6%
    * - 1.25 x full-rate FP4, each SRAM at 1.5 mW, own drop check
-     - 145.47 mW
-     - 31.13 mW
-     - cluster VDD 0.81%, VSS 0.49%; tile 0.49%; together VDD 1.29%, VSS 0.98%
+     - 145.54 mW
+     - 31.16 mW
+     - cluster VDD 0.78%, VSS 0.52%; tile 0.41%; together VDD 1.20%, VSS 0.94%
      - cluster 2.25%, tile 0.75%, together 3%
 
 Both analyses feed each bump at the same points: three along each M9 strap under its
@@ -552,28 +550,59 @@ Timing and size
    * - figure
      - value
    * - cluster setup, every mode at SS
-     - +140.2 ps, no latch borrows
+     - +104.6 ps
    * - cluster hold, every mode at FF
-     - +9.6 ps
+     - +7.9 ps
    * - flat timing across tiles and top, every mode
-     - setup +61.1 ps, hold +9.3 ps
+     - setup +58.2 ps, hold +3.2 ps
    * - tile setup and hold, routed
-     - +61.6 ps, +9.8 ps
+     - +58.7 ps, +8.9 ps
    * - clock-pin slew at TT, cluster and tile
-     - 32.0 ps and 46.7 ps (limit 60 ps)
+     - 36.9 ps and 47.9 ps (limit 60 ps)
    * - routed cells
-     - 26,023 in the top, 49,626 a tile (without tap and fill cells)
+     - 26,179 in the top, 50,282 a tile (without tap and fill cells, spares included)
    * - SLVT share
-     - 4.2% of all cells
+     - 3.9% of all cells
    * - cluster routing
-     - 1 gcell of global overflow, no detailed routing violation
+     - 1 gcell edge of global overflow, no detailed routing violation
+
+Late changes in metal
+---------------------
+
+Both levels carry spare gates, about 1% of their cells, on a grid over the core and
+denser among the control logic (*Floorplan, power grid and scan*, section *Spare
+cells*), and the TAP's version and manufacturer bits are tie pairs that metal can set.
+``make eco-tile`` and ``make eco-cluster`` take a patch of the RTL
+(``ECO_PATCH=FILE``) and the released routed layout of the level, synthesize the
+change, map the new logic onto unused spares near it, move identification bits, and
+reroute only the nets whose pins changed, with no cell added, removed or moved. They
+write the database, DEF, GDS, netlist, SPEF, views and a report into
+``build/eco/LEVEL/``. ``signoff/mxu_tile_eco.toml`` and ``signoff/mxu_cluster_eco.toml``
+sign the result off against the changed RTL, with the base layers, pins and outline
+frozen against the release. A fix that needs new state (a flip-flop) cannot be made in
+metal: the groups hold no flip-flop. Both levels were rehearsed on release 1.2
+(*Logic ECO rehearsals on release 1.2*).
 
 Known limitations
 -----------------
 
 Nothing stands in ``signoff/pending``. The tile and the cluster each give SIGNOFF PASS
-in their release runs (*Release 1.1*), and the own checks and production tests pass on
+in their release runs (*Release 1.2*), and the own checks and production tests pass on
 the same databases.
+
+Noise. The router's noise cures are off at the cluster from the clock-tree stage on. In
+release 1.0 they sharpened every edge into or over the tiles to 71 ps, which no limit
+asks for, with about 4,800 buffers and 3,600 larger cells. Neither the sign-off command
+nor a check of the project analyses glitch noise, so the spans over the tiles and the
+long buses (pass-through, load stream, results) have not been checked for it, and the
+sign-off timing counts no crosstalk delay. ``make crosstalk-timing`` times the final
+cluster on the sign-off extraction with the router's crosstalk terms, where
+neighbours that switch in the same window delay late edges and hasten early ones:
+on release 1.2 the worst setup slack at SS falls from +104.6 to -183.6 ps, with 803
+endpoints below zero and the pass-through bus losing most, and the worst hold slack at
+FF from +7.7 to -8.1 ps at ``u_load.in_data[29]``, at 14 endpoints (release 1.1 read
+-164.1 and -1.1 ps; release 1.0, with the cures on, -236.4 and +3.3 ps). These figures are the router's estimate, and no limit is set on them. If
+your sign-off counts crosstalk, expect the pass-through bus to fail setup.
 
 Other limitations:
 
@@ -581,21 +610,20 @@ Other limitations:
   1.1 a further draw (``--seed 2``) also passed (*Release 1.1*), and on release 1.0
   three (``--seed 2`` to ``4``, *Release 1.0*). How far the draws overlap was not
   counted, and the other windows have not been checked.
-* Hold buffers: 2,091 in the top, 827 of them on ``pt_in_data``, whose registers take
-  about three a bit even when clocked 35 ps ahead of the mean (*Release 1.1: area and
-  power recovery in the cluster's top*).
+* Hold buffers: 2,392 in the top (2,091 in release 1.1), 987 of them on
+  ``pt_in_data``, whose registers take about four a bit even when clocked 25 ps ahead
+  of the mean.
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
 * All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
   0x000 until the chip sets it in metal (section *Test modes*); the chip's test tells
   copies apart by their place in its JTAG chain.
-* Global routing of the cluster leaves 1 gcell of overflow; detailed routing resolves
-  it with no violation.
+* Global routing of the cluster leaves 1 gcell edge on M5 with more wires than free
+  tracks; detailed routing resolves it with no violation.
 * ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
   the neighbor's data in scan shift or capture.
 * APB write data bits 31 to 25 are not stored by any register.
 * The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
   45,246 and 17,226 as sign-off counts the synthesized netlists of release 1.0. The
   reason is given by unit in *Synthesis of both levels*, whose own count of an
-  earlier synthesis (45,251 and 17,234) differs by a few cells; the difference was
-  not traced.
+  earlier synthesis (17,234 in the top) also counted the 4 tiles and 4 SRAMs.

@@ -40,3 +40,8 @@ make_signoff 1.1 tile,mxu_tile,whole sign-off passed,0.062,0.000,0.010,none,0,20
 make_signoff 1.1 cluster,mxu_cluster,whole sign-off passed,0.140,0.000,0.010,1 gcell,0,119860 die,26023,2.0,release_1.1.rst
 release_1.1 tile,mxu_tile,release sign-off passed,0.062,0.000,0.010,none,0,20563 die,49626,4.5,release_1.1.rst
 release_1.1 cluster,mxu_cluster,release sign-off passed,0.140,0.000,0.010,1 gcell,0,119860 die,26023,2.0,release_1.1.rst
+make_signoff 1.2 pass 2 tile,mxu_tile,whole sign-off failed (clocks: clock-pin slew 67.9 ps at TT),0.059,0.000,0.012,none,0,20563 die,,,release_1.2.rst
+release_1.2 tile,mxu_tile,release sign-off passed,0.059,0.000,0.009,none,0,20563 die,50282,4.2,release_1.2.rst
+rehearsal_1.2 tile,mxu_tile,sign-off passed but function (not run),0.059,0.000,0.009,none,0,20563 die,50282,,eco_rehearsal.rst
+make_signoff 1.2 pass 3 cluster,mxu_cluster,release sign-off failed (clocks: port skew 58.9 ps at SS),,,,2 gcells,0,119860 die,,,release_1.2.rst
+release_1.2 cluster,mxu_cluster,release sign-off passed,0.105,0.000,0.008,1 gcell,0,119860 die,26179,1.9,release_1.2.rst

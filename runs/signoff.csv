@@ -42,3 +42,15 @@ mxu_tile,setup_slack_ns,0.061598
 mxu_tile,synth_cells,45246
 mxu_tile,timed_endpoints,78246
 mxu_tile,wire_length_um,321593
+mxu_tile_eco,cell_area_um2,7718.96
+mxu_tile_eco,core_area_um2,19947.9
+mxu_tile_eco,die_area_um2,20562.7
+mxu_tile_eco,excepted_endpoints,0
+mxu_tile_eco,exceptions,8
+mxu_tile_eco,hold_slack_ns,0.008853
+mxu_tile_eco,period_ns,1.111
+mxu_tile_eco,power_mw,26.5528
+mxu_tile_eco,setup_slack_ns,0.058666
+mxu_tile_eco,synth_cells,45202
+mxu_tile_eco,timed_endpoints,78246
+mxu_tile_eco,wire_length_um,322519
