@@ -20,12 +20,15 @@ over the tiles. `doc/mxu_tile_routed.png` shows the routed tile.
 Release 1.2 is commit `dc26852`. It adds spare cells to both levels, identification
 cells for the IDCODE's version and manufacturer fields, and a logic ECO flow that
 maps a late RTL change onto them in metal alone; the function is that of release 1.1.
-On a clean checkout with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
-built both levels to GDS, ran the sign-off command with its release bars at the tile
+On a clean checkout, from an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+built both levels to GDS and ran the sign-off command with its release bars at the tile
 and then at the cluster, in every mode (func, shift, capture, mbist) with setup at SS
-and hold at FF, and ran the own checks and the production tests on the final
-netlists. Two earlier passes on the same build stopped on a failure and were fixed,
-and the last pass rebuilt the stages that its fixes changed (`runs/release_1.2.rst`):
+and hold at FF, then the own checks and the production tests on the final netlists.
+Its passes stopped three times on a failure, each fixed in the flow and rebuilt in the
+same build from the stage that the fix changed. The third passed at the tile; after the
+cluster's rebuild with a 25 ps clock lead at its input buses, the cluster's release run,
+the own checks and the production tests were run directly, as `make signoff` runs them
+(`runs/release_1.2.rst`):
 
     make signoff SIGNOFF_ARGS=--release (third pass), the tile:
     SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, antenna, levels, faults
