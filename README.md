@@ -125,8 +125,9 @@ Closed:
   designed from a drop budget (`doc/floorplan.rst`), scan with lockup latches,
   placement with spare cells, clock tree, routing, an ECO stage, fill and GDS at both
   levels.
-- Sign-off: SIGNOFF PASS at both levels in `make signoff` with the release bars, on
-  the build of release 1.2 (and before it in the release runs of 1.1 and 1.0).
+- Sign-off: SIGNOFF PASS in the release runs of both levels on the build of release
+  1.2 (the tile's within `make signoff`, the cluster's after its last rebuild), and
+  before it in the release runs of 1.1 and 1.0.
 - ECO capability: spare cells at both levels, identification cells for the IDCODE,
   and a logic ECO flow that makes a change in metal alone, rehearsed and signed off at
   both levels (`runs/eco_rehearsal.rst`).
@@ -175,8 +176,8 @@ Open, each with its figure and reason:
   `pt_in_data` (827), about four a bit. Their registers are clocked 25 ps ahead of the
   mean at SS; 35 ps broke the port skew bound of 55.55 ps on this release's tree, and
   the derates on the tree take the rest (`make cell-classes`, run `release_1.2`).
-- The top's clock insertion: about 508 ps mean at SS, about 141 ps of it to match the
-  tiles' own insertion (release 1.1).
+- The top's clock insertion: 503 ps mean at SS on release 1.2; in release 1.1 about
+  141 ps of its 508 ps went to match the tiles' own insertion.
 - Cells: 45,246 a tile against about 26,000, and 17,226 in the top against about
   14,000 (sign-off's count of the synthesized netlists of release 1.0); the reason, by
   unit, is in `runs/synthesis.rst`.
