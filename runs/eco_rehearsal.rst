@@ -104,7 +104,27 @@ in every mode, the DRC deck passed on its windows, and the run took 3,512 s besi
 release runs. ``record`` was not applicable, since the run wrote the first figures of
 its name with ``--record``.
 
-@CLUSTERSIGNOFF@
+The cluster's run (``signoff run signoff/mxu_cluster_eco.toml --only
+project,logic,layout,decks,timing --record -j 3``, started 22:53) did not pass. These
+checks passed: lock, size, structure, frozen (base layers, pins and outline unchanged),
+equiv, placement, crossings, rtl, grid, lvs, macros, parasitics, electrical, slack,
+corners, routing, clocks, constrained, exceptions and sdc. ``power`` and ``ir`` ended
+in an error, because they simulate the locked bench's workload on the final netlist
+and that test checks JOB_V's reset value, which the rehearsal changed:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 571 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL
+           workload, after: [    0.418 us] ERROR read of 0x018 gave 0x00000001,
+           expected 0x00000000 under mask 0x0000ffff
+
+The run was stopped in ``drc``, with 141 of the 244 windows checked, when the session's
+time ran out, so it has no verdict, and its ``frozen`` figures and slack were not
+written to a report. The flow's own check gave 0 cells added, removed or moved and 36
+nets rerouted. A cluster rehearsal that the locked workload does not observe, for
+example a change in the refusal of an unassigned JOB_FMT code, is the next step; it was
+not made.
 
 Tests of the changed behaviour
 ------------------------------

@@ -68,7 +68,15 @@ group but function, on its own `--out` (`runs/eco_rehearsal.rst`):
 | level | change | metal change | frozen check | worst setup at SS, hold at FF | sign-off, every group but function |
 | --- | --- | --- | --- | --- | --- |
 | tile | INT8 decoded from `job_fmt` bits 2 and 0, so format code 7 steps like INT8 | 2 spares (NOR2, NAND2) 0.6 to 8.3 um from their logic, 7 nets rerouted | base layers, pins and outline unchanged; 0 cells added, removed, resized or moved | +58.7 ps, +8.9 ps in every mode | 24 passed, none failed (`SIGNOFF PARTIAL`: function not run) |
-| cluster | IDCODE version 1 to 2, and JOB_V resets to 1 | bits 28 and 29 moved within their tie pairs; 2 spares (AOI21, OAI21) 0.4 to 11.1 um from `u_regs.cfg_v[0]`; 36 nets rerouted, 26 of them neighbours moved by detailed routing | its sign-off run had not ended at this commit | +101.6 ps, +9.5 ps on the router's extraction (flow constraints) | not ended at this commit |
+| cluster | IDCODE version 1 to 2, and JOB_V resets to 1 | bits 28 and 29 moved within their tie pairs; 2 spares (AOI21, OAI21) 0.4 to 11.1 um from `u_regs.cfg_v[0]`; 36 nets rerouted, 26 of them neighbours moved by detailed routing | base layers, pins and outline unchanged (`frozen` passed) | +101.6 ps, +9.5 ps on the router's extraction; sign-off's `slack` passed | not passed: 20 checks passed, `power` and `ir` could not run (below), and the run was stopped in `drc` (141 of 244 windows) when the session's time ran out |
+
+The cluster's rehearsal does not pass as a whole. Sign-off's `power` and `ir` checks
+simulate the locked bench's workload on the final netlist, and that test reads JOB_V
+after reset and expects 0, so the rehearsal's own change stops them ("read of 0x018
+gave 0x00000001, expected 0x00000000"). A rehearsal of the top's control must change
+logic that the locked workload does not observe (for example the refusal of an
+unassigned JOB_FMT code) to be signed off in every group but function; that rerun was
+not made.
 
 The changed behaviour passes its gate-level test on each ECO netlist and fails it on
 the release's: format code 7 one cycle slower than E4M3 at the tile, JOB_V reading 1
@@ -129,8 +137,8 @@ Closed:
   1.2 (the tile's within `make signoff`, the cluster's after its last rebuild), and
   before it in the release runs of 1.1 and 1.0.
 - ECO capability: spare cells at both levels, identification cells for the IDCODE,
-  and a logic ECO flow that makes a change in metal alone, rehearsed and signed off at
-  both levels (`runs/eco_rehearsal.rst`).
+  and a logic ECO flow that makes a change in metal alone, rehearsed at both levels;
+  the tile's rehearsal passed every sign-off check that it ran (`runs/eco_rehearsal.rst`).
 - Area and power recovery at the top (release 1.1), with every class of added cells
   recorded (`runs/cluster_area_recovery.rst`); the targets count and `make
   cell-classes` now agree (26,023 in release 1.1, the 8 cells between them being the
@@ -189,6 +197,10 @@ Open, each with its figure and reason:
   set the manufacturer field and the version in metal (`doc/integration.rst`, section
   *Late changes in metal*), but every copy still carries the same value, so the
   chip's test tells copies apart by their place in its JTAG chain.
+- The cluster's rehearsal is not signed off: its `power` and `ir` checks cannot run,
+  because the locked workload reads the JOB_V reset value that the rehearsal changes,
+  and its run was stopped in `drc` when the session's time ran out. Its other 20
+  checks passed, `frozen` among them.
 - Spare cells hold no flip-flop, so a fix that needs new state cannot be made in
   metal.
 - Five mutants survive and are argued equivalent, not killed
