@@ -42,7 +42,7 @@ module mxu_apb_bridge (
 
   // start an access only once the previous acknowledge has been seen low
   assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync;
-  assign respond = request && acknowledge_sync;
+  assign respond = request && acknowledge_sync && !scan_mode;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -67,9 +67,10 @@ module mxu_apb_bridge (
     end
   end
 
-  // return read data for the response cycle only
+  // Return read data for the response cycle only. The register has no reset,
+  // so the reset gates its load in the cycle that the reset clears the request.
   always_ff @(posedge pclk) begin
-    apb_prdata <= respond ? reply_rdata : 32'd0;
+    apb_prdata <= respond && apb_rst_n ? reply_rdata : 32'd0;
   end
 
   // hold both handshake levels low in scan mode
@@ -87,8 +88,10 @@ module mxu_apb_bridge (
 
   // clk side
 
-  // take a request only with the acknowledge low and no core reset pending
-  assign accept = request_sync && !acknowledge && !command_valid && !reset_pending;
+  // Take a request only with the acknowledge low and no core reset pending.
+  // Scan mode blocks both ends of the handshake as well, so that a capture
+  // loads no word of the other clock.
+  assign accept = request_sync && !acknowledge && !command_valid && !reset_pending && !scan_mode;
   assign bridge_busy = command_valid || acknowledge;
 
   // Leave the acknowledge without a reset. The core reset asserts only while

@@ -51,6 +51,7 @@ module mxu_cluster
   logic [3:0]              tile_rst_n;
   logic                    bridge_busy;
   logic                    port_release;
+  logic                    port_reset;
   logic                    scan_hold;
 
   // registers
@@ -158,12 +159,15 @@ module mxu_cluster
     .tile_rst_n   (tile_rst_n)
   );
 
-  // stop both streams two edges after rst_n, and in scan mode
+  // Stop both streams two edges after rst_n falls, until the core reset has
+  // acted, and in scan mode
   sync_2ff u_port_sync (
     .clk(clk),
     .d  (rst_n),
     .q  (port_release)
   );
+
+  assign port_reset = !port_release || reset_pending || !core_rst_n;
 
   sync_2ff u_scan_sync (
     .clk(clk),
@@ -212,7 +216,7 @@ module mxu_cluster
   mxu_load u_load (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .port_hold     (!port_release || scan_hold),
+    .port_hold     (port_reset || scan_hold),
     .ld_valid      (ld_valid),
     .ld_ready      (ld_ready),
     .ld_data       (ld_data),
@@ -316,7 +320,7 @@ module mxu_cluster
   mxu_drain u_drain (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .port_reset  (!port_release),
+    .port_reset  (port_reset),
     .scan_hold   (scan_hold),
     .scan_mode   (scan_mode),
     .tile_valid  (out_valid),
@@ -360,6 +364,7 @@ module mxu_cluster
     .mbist_start_req(mbist_start_req),
     .mbist_start_ack(mbist_start_ack),
     .mbist_done     (mbist_done),
+    .mbist_done_live(mbist_done && core_rst_n),
     .mbist_running  (mbist_running),
     .mbist_fail     (mbist_fail)
   );

@@ -20,6 +20,7 @@ module mxu_mbist (
 
   typedef enum logic [2:0] {
     IDLE,
+    WAIT,
     SETTLE,
     CLEAR,
     MARCH,
@@ -83,13 +84,21 @@ module mxu_mbist (
       case (phase)
         IDLE: begin
           if (accept) begin
-            phase <= SETTLE;
-            busy <= 1'b1;
+            phase <= WAIT;
             done <= 1'b0;
           end
         end
-        SETTLE: begin
+        WAIT: begin
           if (idle && timer == SETTLE_CYCLES) begin
+            phase <= SETTLE;
+            busy <= 1'b1;
+          end
+        end
+        SETTLE: begin
+          if (!idle) begin
+            phase <= WAIT;
+            busy <= 1'b0;
+          end else if (timer == SETTLE_CYCLES) begin
             phase <= CLEAR;
             running <= 1'b1;
           end
@@ -117,11 +126,15 @@ module mxu_mbist (
     end
   end
 
-  // Count eight idle cycles in a row before the run, because a START or
-  // LD_DESC taken just before the request can still be on its way to the job
-  // and load units. Then count out the compare pipelines after the run.
+  // Wait for eight idle cycles in a row with nothing refused, so that a job
+  // or descriptor can finish. Then refuse START and LD_DESC and count eight
+  // more, because a command taken just before the refusal can still be on
+  // its way to the job and load units, and go back to waiting if one shows.
+  // After the run, count out the compare pipelines.
   always_ff @(posedge clk) begin
-    if (phase == SETTLE) begin
+    if (phase == WAIT) begin
+      timer <= idle && timer != SETTLE_CYCLES ? timer + 4'd1 : 4'd0;
+    end else if (phase == SETTLE) begin
       timer <= idle ? timer + 4'd1 : 4'd0;
     end else if (phase == DRAIN) begin
       timer <= timer + 4'd1;

@@ -13,6 +13,7 @@ module mxu_rst (
 
   logic       core_release;
   logic [3:0] tile_stage;
+  logic [2:0] reset_age;
 
   // synchronize the reset pins
   sync_2ff u_core_sync (
@@ -35,12 +36,16 @@ module mxu_rst (
 
   // Assert the core reset one cycle after reset_pending and only while the
   // bridge is idle, so an access the core side has already performed
-  // finishes its handshake first. Release it together with reset_pending.
+  // finishes its handshake first. Hold it for at least four cycles, however
+  // short the pin's pulse, so that it overlaps the tiles' reset two flops
+  // later. Release it together with reset_pending.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_rst_n <= core_release;
+      core_rst_n <= core_release && reset_age[2];
+      reset_age <= {reset_age[1:0], 1'b1};
     end else if (reset_pending && !bridge_busy) begin
       core_rst_n <= 1'b0;
+      reset_age <= 3'd0;
     end
   end
 

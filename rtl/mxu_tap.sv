@@ -10,6 +10,7 @@ module mxu_tap (
   output logic        mbist_start_req,
   input  logic        mbist_start_ack,
   input  logic        mbist_done,
+  input  logic        mbist_done_live,
   input  logic        mbist_running,
   input  logic [23:0] mbist_fail
 );
@@ -137,8 +138,10 @@ module mxu_tap (
   assign result_valid = done_sync && !start_pending;
 
   // The fail flags hold still once done is set, so they are sampled as data
-  // under the synchronized done.
-  assign mbist_capture = {result_valid ? mbist_fail : 24'd0, running_sync, result_valid};
+  // under the synchronized done. A core reset clears done and, a clk cycle
+  // or more later, the flags, before the synchronizer can follow, so done is
+  // also sampled live and reads 1 only while both are high.
+  assign mbist_capture = {result_valid ? mbist_fail : 24'd0, running_sync, result_valid && mbist_done_live};
 
   // shift every data register through one register, cut to its length
   always_ff @(posedge tck or negedge trst_n) begin

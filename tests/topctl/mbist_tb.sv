@@ -52,6 +52,7 @@ module mbist_tb;
     .mbist_start_req(start_req),
     .mbist_start_ack(start_ack),
     .mbist_done     (done),
+    .mbist_done_live(done && rst_n),
     .mbist_running  (running),
     .mbist_fail     (mbist_fail)
   );
@@ -269,8 +270,8 @@ module mbist_tb;
     idle = 1'b0;
     mbist_dr(1'b1, status);
     #2000;
-    if (!busy || running || operation != 0 || clears != 0) begin
-      $display("ERROR run started while not idle: busy %b running %b", busy, running);
+    if (busy || running || operation != 0 || clears != 0) begin
+      $display("ERROR the waiting run refuses commands or started while not idle: busy %b running %b", busy, running);
       errors++;
     end
     idle = 1'b1;

@@ -29,6 +29,7 @@ module tap_tb;
     .mbist_start_req(mbist_start_req),
     .mbist_start_ack(mbist_start_ack),
     .mbist_done     (mbist_done),
+    .mbist_done_live(mbist_done),
     .mbist_running  (mbist_running),
     .mbist_fail     (mbist_fail)
   );
