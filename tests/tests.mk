@@ -14,6 +14,9 @@ unit-test:
 	$(MAKE) -C tests/tile test
 	$(MAKE) -C tests/topdata test
 	python3 tests/topctl/run_units.py
+	$(MAKE) -C tests/resets test
+	$(MAKE) -C tests/mbistwait test
+	$(MAKE) -C tests/repair test
 
 # cluster bench, mutants and coverage at both levels, by the sign-off command
 bench-test:

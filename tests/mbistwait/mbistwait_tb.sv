@@ -1,0 +1,408 @@
+// MBIST start and done across the whole cluster
+module mbistwait_tb;
+
+  import mxu_pkg::*;
+
+  localparam real CLK_PERIOD = 1.111;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_JOB_FMT = 12'h00C;
+  localparam logic [11:0] REG_JOB_K = 12'h010;
+  localparam logic [11:0] REG_JOB_R = 12'h014;
+  localparam logic [11:0] REG_JOB_V = 12'h018;
+  localparam logic [11:0] REG_LD_DESC = 12'h020;
+  localparam logic [3:0] IR_MBIST = 4'b0011;
+  localparam int FAULT_FLAG = (LANES == 4) ? 22 : 0;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ld_valid = 1'b0;
+  logic         ld_ready;
+  logic [255:0] ld_data = '0;
+  logic         ld_last = 1'b0;
+  logic         res_valid;
+  logic         res_ready = 1'b1;
+  logic [127:0] res_data;
+  logic         res_last;
+  logic         pt_out_valid;
+  logic [255:0] pt_out_data;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         tck = 1'b0;
+  logic         trst_n = 1'b0;
+  logic         jtag_tms = 1'b1;
+  logic         jtag_tdi = 1'b0;
+  logic         jtag_tdo;
+  logic [15:0]  scan_out;
+
+  int           errors = 0;
+  longint       cycle = 0;
+  int           beats_taken = 0;
+  int           last_beats = 0;
+  int           beats_while_running = 0;
+
+  mxu_cluster u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ld_valid   (ld_valid),
+    .ld_ready   (ld_ready),
+    .ld_data    (ld_data),
+    .ld_last    (ld_last),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .res_last   (res_last),
+    .pt_in_valid(1'b0),
+    .pt_in_data ('0),
+    .pt_out_valid(pt_out_valid),
+    .pt_out_data(pt_out_data),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .jtag_tms   (jtag_tms),
+    .jtag_tdi   (jtag_tdi),
+    .jtag_tdo   (jtag_tdo),
+    .scan_en    (1'b0),
+    .scan_in    ('0),
+    .scan_out   (scan_out)
+  );
+
+  always #(CLK_PERIOD / 2) clk = !clk;
+  always #5 pclk = !pclk;
+  always #20 tck = !tck;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (ld_valid && ld_ready) begin
+      beats_taken <= beats_taken + 1;
+      if (u_dut.mbist_running) begin
+        beats_while_running <= beats_while_running + 1;
+      end
+    end
+    if (res_valid && res_ready && res_last) begin
+      last_beats <= last_beats + 1;
+    end
+  end
+
+  `include "jtag_tasks.svh"
+
+  task automatic fail(input string text);
+    $display("ERROR %s", text);
+    errors++;
+  endtask
+
+  // APB write, returning pslverr
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    do @(posedge pclk); while (apb_pready !== 1'b1);
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_expect(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit error;
+    apb_write(addr, data, error);
+    if (error) begin
+      fail($sformatf("%s refused", what));
+    end
+  endtask
+
+  // retry a write that MBIST may refuse for a while
+  task automatic write_retry(input logic [11:0] addr, input logic [31:0] data, input string what);
+    bit error;
+    int tries = 0;
+    do begin
+      apb_write(addr, data, error);
+      tries++;
+    end while (error && tries < 40);
+    if (error) begin
+      fail($sformatf("%s refused on all %0d tries", what, tries));
+    end else begin
+      $display("mbistwait: %s taken on try %0d", what, tries);
+    end
+  endtask
+
+  // offer beats until the count has passed, or give up after the timeout
+  task automatic send_beats(input int count, input int timeout_cycles, input string what);
+    int start = beats_taken;
+    longint limit = cycle + timeout_cycles;
+    @(negedge clk);
+    ld_valid = 1'b1;
+    ld_data = '0;
+    while (beats_taken - start < count && cycle < limit) begin
+      ld_last = (beats_taken - start == count - 1);
+      @(negedge clk);
+    end
+    ld_valid = 1'b0;
+    ld_last = 1'b0;
+    if (beats_taken - start < count) begin
+      fail($sformatf("%s: %0d of %0d beats taken in %0d cycles", what, beats_taken - start, count, timeout_cycles));
+    end
+  endtask
+
+  // one FP8 vector of K = 8: two data beats and one scale beat
+  task automatic load_vector(input string what);
+    write_retry(REG_LD_DESC, 32'h0001_0002, {what, " data LD_DESC"});
+    send_beats(2, 2000, {what, " data"});
+    write_retry(REG_LD_DESC, 32'h0000_0003, {what, " scale LD_DESC"});
+    send_beats(1, 2000, {what, " scales"});
+  endtask
+
+  task automatic set_job(input int vectors);
+    write_expect(REG_JOB_FMT, 32'd0, "JOB_FMT");
+    write_expect(REG_JOB_K, 32'd8, "JOB_K");
+    write_expect(REG_JOB_R, 32'd8, "JOB_R");
+    write_expect(REG_JOB_V, vectors, "JOB_V");
+  endtask
+
+  task automatic mbist_dr(input logic start, output logic [25:0] captured);
+    logic [63:0] value;
+    shift_dr(26, {63'd0, start}, value);
+    captured = value[25:0];
+  endtask
+
+  // raise the start bit from 0
+  task automatic mbist_request();
+    logic [25:0] captured;
+    mbist_dr(1'b0, captured);
+    mbist_dr(1'b1, captured);
+  endtask
+
+  // poll with start 0 until done, within the cycle budget
+  task automatic mbist_wait_done(input int budget, input logic [23:0] flags, input string what);
+    logic [25:0] captured;
+    longint limit = cycle + budget;
+    do begin
+      mbist_dr(1'b0, captured);
+    end while (captured[0] !== 1'b1 && cycle < limit);
+    if (captured[0] !== 1'b1) begin
+      fail($sformatf("%s: done not captured in %0d cycles (running %b, ld_ready %b)", what, budget, captured[1], ld_ready));
+    end else if (captured[25:2] !== flags) begin
+      fail($sformatf("%s: fail flags 0x%06h, expected 0x%06h", what, captured[25:2], flags));
+    end else begin
+      $display("mbistwait: %s: done captured at cycle %0d", what, cycle);
+    end
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic power_up();
+    logic [3:0] ir_captured;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    presetn = 1'b1;
+    trst_n = 1'b1;
+    repeat (40) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    reset_by_tms();
+    shift_ir(IR_MBIST, ir_captured);
+  endtask
+
+  // A: a weight descriptor armed, beats offered long after the request
+  task automatic case_armed_descriptor();
+    $display("mbistwait: case A, weight descriptor armed before the request");
+    write_expect(REG_LD_DESC, 32'h0001_0000, "weight LD_DESC");
+    mbist_request();
+    repeat (3000) @(posedge clk);
+    send_beats(2, 4000, "case A weights");
+    mbist_wait_done(60000, 24'd0, "case A");
+    if (beats_while_running != 0) begin
+      fail($sformatf("case A: %0d beats taken while MBIST ran", beats_while_running));
+    end
+  endtask
+
+  // B: a job waiting for its second vector when the request comes
+  task automatic case_waiting_job();
+    int last_before = last_beats;
+    $display("mbistwait: case B, job of two vectors with one loaded");
+    load_vector("case B vector 1");
+    set_job(2);
+    write_expect(REG_CTRL, 32'd1, "START");
+    mbist_request();
+    repeat (500) @(posedge clk);
+    load_vector("case B vector 2");
+    mbist_wait_done(60000, 24'd0, "case B");
+    if (last_beats != last_before + 1) begin
+      fail($sformatf("case B: %0d job ends on the result stream, expected 1", last_beats - last_before));
+    end
+  endtask
+
+  // C: an activation descriptor armed behind two buffered vectors, no job
+  task automatic case_full_buffers();
+    int last_before = last_beats;
+    $display("mbistwait: case C, activation descriptor armed behind two vectors");
+    load_vector("case C vector 1");
+    load_vector("case C vector 2");
+    write_expect(REG_LD_DESC, 32'h0001_0002, "case C vector 3 data LD_DESC");
+    mbist_request();
+    repeat (500) @(posedge clk);
+    set_job(3);
+    write_retry(REG_CTRL, 32'd1, "case C START");
+    send_beats(2, 4000, "case C vector 3 data");
+    write_retry(REG_LD_DESC, 32'h0000_0003, "case C vector 3 scale LD_DESC");
+    send_beats(1, 4000, "case C vector 3 scales");
+    mbist_wait_done(60000, 24'd0, "case C");
+    if (last_beats != last_before + 1) begin
+      fail($sformatf("case C: %0d job ends on the result stream, expected 1", last_beats - last_before));
+    end
+  endtask
+
+  // clk cycles from the update edge of the start bit to the first refusing cycle
+  task automatic measure_hold(input real offset_ns);
+    logic [25:0] captured;
+    longint update_cycle;
+    mbist_dr(1'b0, captured);
+    #(offset_ns);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int index = 0; index < 26; index++) begin
+      logic unused;
+      step(index == 25, index == 0, unused);
+    end
+    @(negedge tck);
+    jtag_tms = 1'b1;
+    @(posedge tck);
+    update_cycle = cycle;
+    fork
+      begin
+        move(1'b0);
+      end
+      begin
+        wait (u_dut.mbist_busy === 1'b1);
+        @(negedge clk);
+        $display("mbistwait: refusals hold from clk cycle %0d after the update edge (tck offset %0.2f ns)",
+                 cycle - update_cycle, offset_ns);
+      end
+    join
+    mbist_wait_done(60000, 24'd0, "idle start");
+  endtask
+
+  // Fault 5: a core reset placed at every phase before a capture of a failed run
+  task automatic case_reset_capture();
+    logic [25:0] captured;
+    int with_done = 0;
+    int without_done = 0;
+    $display("mbistwait: reset sweep, stuck cell behind flag %0d", FAULT_FLAG);
+    for (int step_index = 0; step_index < 48; step_index++) begin
+      real lead_ns;
+      lead_ns = 2.0 + step_index * 2.13;
+      mbist_request();
+      mbist_wait_done(60000, 24'd1 << FAULT_FLAG, $sformatf("failed run %0d", step_index));
+      // From Run-Test/Idle the capture edge is the third rising edge.
+      @(posedge tck);
+      fork
+        begin
+          #(120.0 - lead_ns);
+          rst_n = 1'b0;
+          #(24 * CLK_PERIOD);
+          rst_n = 1'b1;
+        end
+        begin
+          mbist_dr(1'b0, captured);
+        end
+      join
+      if (captured[0] === 1'b1) begin
+        with_done++;
+        if (captured[25:2] !== (24'd1 << FAULT_FLAG)) begin
+          fail($sformatf("reset %0.2f ns before the capture: done 1 with fail flags 0x%06h", lead_ns, captured[25:2]));
+        end
+      end else begin
+        without_done++;
+      end
+      repeat (40) @(posedge clk);
+    end
+    $display("mbistwait: reset sweep: %0d captures with done, %0d without", with_done, without_done);
+    if (with_done == 0 || without_done == 0) begin
+      fail("reset sweep did not reach both sides of the change");
+    end
+  endtask
+
+  initial begin
+    string only;
+    if (!$value$plusargs("case=%s", only)) begin
+      only = "all";
+    end
+    power_up();
+    $display("mbistwait: LANES = %0d", LANES);
+    fork
+      begin
+        if (only == "all" || only == "wait") begin
+          case_armed_descriptor();
+          core_reset(24);
+          case_waiting_job();
+          core_reset(24);
+          case_full_buffers();
+          core_reset(24);
+          measure_hold(0.0);
+          measure_hold(13.7);
+          measure_hold(27.1);
+        end
+        if (only == "all" || only == "reset") begin
+          case_reset_capture();
+        end
+      end
+      begin
+        #3ms;
+        fail("time-out at 3 ms");
+      end
+    join_any
+    if (errors == 0) begin
+      $display("mbistwait: PASS");
+    end else begin
+      $display("mbistwait: FAIL, %0d errors", errors);
+      $fatal(1, "mbistwait failed");
+    end
+    $finish;
+  end
+
+  // plant the stuck cell for the reset sweep
+  initial begin
+    if ($test$plusargs("stuck")) begin
+      if (LANES == 4) begin
+        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
+        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
+        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
+      end else begin
+        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_mask = 64'd1 << 9;
+        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_address = 8'd77;
+        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_value = 1'b1;
+      end
+    end
+  end
+
+endmodule
