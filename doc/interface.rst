@@ -36,7 +36,8 @@ shift the tester drives ``clk`` and ``pclk`` at 10 ns in phase.
 Each reset is an active-low input that may assert at any time, and its clock
 must run while it is asserted. ``rst_n`` and ``presetn`` pass through two-flop
 synchronizers, so their effect ends two or more cycles of their own clock
-after the pin rises. ``trst_n`` resets the TAP asynchronously. What each reset
+after the pin rises. A pulse of at least two cycles of the reset's clock
+always gives the full reset, and a shorter one may be missed. ``trst_n`` resets the TAP asynchronously. What each reset
 does alone is given under `Resets`_.
 
 Ports
@@ -175,7 +176,8 @@ that clock domain is asserted.
      - out
      - ``pclk``
      - 0
-     - read data, zero outside the response cycle
+     - read data, zero outside the response cycle and while the APB reset
+       is in effect. In a write's response cycle it is free.
    * - ``apb_pready``
      - 1
      - out
@@ -318,6 +320,9 @@ cannot take another pass of ``LANES`` words (at 256 words when ``LANES`` is
 ends with a beat whose bits 127:64 are zero. ``res_last`` marks the final beat
 of every job. A buffer holding only part of a job is not sent before it is
 full, so results can wait there while the job waits for vectors.
+
+The stream sends at most one beat every two ``clk`` cycles, since a beat is
+reloaded only in the cycle after the last one has gone.
 
 Holding ``res_ready`` low never loses a result. Once both buffers are closed
 and unsent, the sequencer stops at the next pass boundary and the tiles wait.
@@ -512,15 +517,21 @@ bank, buffer or stream.
      - Free. A read returns the state of one ``clk`` cycle during the access.
    * - MBIST start while a job runs, a descriptor is armed or results wait to
        be sent
-     - The run waits until none of these holds. From the start request until
-       the run ends, START and ``LD_DESC`` writes are refused and ``ld_ready``
-       is low.
+     - The run waits until none of these holds, and nothing is refused while
+       it waits, so the job and the descriptor can finish. Once the cluster
+       has been idle for eight ``clk`` cycles, START and ``LD_DESC`` writes
+       are refused and ``ld_ready`` is low until the run ends. With the cluster
+       idle, this holds from the eleventh ``clk`` cycle after the ``tck`` edge
+       that updates the start bit. An update of the start bit to 0 does not
+       withdraw a request that the controller has taken.
    * - MBIST run with vectors in the activation buffers
      - The vectors, like the weights and every other SRAM word, are
        undefined afterwards. Run MBIST with no vector buffered, or reset the
        core after it, and reload the weights.
    * - MBIST start updated from 0 to 1 during a run
      - Held by the handshake. A second run starts when the first ends.
+   * - Core reset that stops a run while the start bit stays 1
+     - No new run starts. Update the start bit to 0 and then to 1.
    * - ``scan_mode`` set in functional operation
      - SRAM reads and writes stop and APB accesses wait with ``apb_pready``
        low. Set it only with the cluster idle, and reset the core after
@@ -543,12 +554,17 @@ Resets
      - after it ends
    * - ``rst_n``
      - Jobs, descriptors, activation and result buffers, ``RES_COUNT``,
-       ``STATUS`` and the job registers. ``ld_ready`` and ``res_valid`` are
-       low, and an offered result beat is withdrawn. An APB access waits with
-       ``apb_pready`` low. An access that the core has already performed
-       finishes its handshake first, and the internal reset waits for it. A
-       running MBIST stops without done. The TAP and the pass-through bus are
-       unaffected.
+       ``STATUS``, the job registers, and the done and fail flags of MBIST.
+       The weight banks and weight scales are kept. ``ld_ready`` and
+       ``res_valid`` are low from the third rising ``clk`` edge after
+       ``rst_n`` falls, so a beat can still pass on the first three edges, and
+       stay low until the internal reset has acted. An offered result beat is
+       withdrawn. An APB access waits with ``apb_pready`` low. An access that
+       the core has already performed finishes its handshake first, and the
+       internal reset waits for it. The internal reset lasts at least four
+       ``clk`` cycles. A running MBIST stops without done. An MBIST capture
+       never shows done with fail flags that the reset has cleared. The TAP
+       and the pass-through bus are unaffected.
      - A waiting APB access takes effect once, on the reset state. A load
        beat offered in the first cycle waits, because no descriptor is armed.
        The DMA must resend every descriptor that was cut.
@@ -560,7 +576,7 @@ Resets
        leaves reset and then completes normally.
    * - ``trst_n``
      - The TAP returns to Test-Logic-Reset with IDCODE selected, and
-       TESTSETUP clears, which ends scan mode. ``jtag_tdo`` is low. A running
+       TESTSETUP and the MBIST start bit clear, which ends scan mode. ``jtag_tdo`` is low. A running
        MBIST finishes.
      - The TAP follows ``jtag_tms`` from the first rising edge of ``tck``.
        The finished run's done and fail flags can be read through MBIST.

@@ -97,6 +97,15 @@ from = ["u_regs.u_bridge.held_*", "u_regs.u_bridge.reply_*"]
 modes = ["func", "mbist"]
 reason = "APB access and reply words, captured under the synchronized request and acknowledge"
 
+# The captured done also takes the controller's done gated by the core reset, so that it falls a clk
+# cycle before any fail flag clears; its path to the capture flop is bounded to one clk period
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.done*", "u_rst.core_rst_n*"]
+to = ["u_tap.dr_shift*"]
+modes = ["func", "mbist"]
+reason = "MBIST done gated by the core reset into the TAP capture, which may resolve either way in the cycle it falls; a capture that reads it high still reads the run's fail flags, because they clear a clk cycle later and the path is bounded to one clk period"
+
 # TAP and MBIST controller: start level and its acknowledge, done and running through synchronizers
 [[crossing]]
 scheme = "synchroniser"
@@ -104,8 +113,8 @@ from = ["u_tap.mbist_start_req*", "u_mbist.start_ack*", "u_mbist.done*", "u_mbis
 modes = ["func", "mbist"]
 reason = "MBIST start handshake and status levels between tck and clk"
 
-# Fail flags are sticky and hold still once done is set; the TAP reports them with done, so a reader
-# takes them only after done has passed its synchronizer
+# Fail flags are sticky and change only at a run's start, when done is low, and at a core reset, which
+# lowers the captured done a clk cycle before them; the TAP reports them under the synchronized done
 [[crossing]]
 scheme = "static"
 from = ["u_*.mbist_fail*", "tile_fail_landed*"]
