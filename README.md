@@ -10,6 +10,35 @@ SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed cluster](doc/mxu_cluster_routed.png)
 
+## RTL after release 1.2: not laid out
+
+Commit `9afb9b6` changes the top's RTL after release 1.2 (the tile's RTL is
+unchanged). The core reset lasts at least four cycles and both streams stay
+closed until it has acted, a waiting MBIST run refuses nothing until the
+cluster is idle, the TAP never shows done with fail flags that a core reset
+has cleared, `apb_prdata` is zero in the APB reset, and scan mode blocks both
+ends of the APB handshake. The unit benches `tests/resets`, `tests/mbistwait`
+and `tests/repair` fail on the release's RTL and pass on this one, and the
+locked cluster bench, mutants and coverage pass on it (sign-off's `bench`,
+`mutants` and `coverage` with `--only`).
+
+What is open:
+
+- This RTL has not been synthesized, laid out or signed off. Every layout,
+  timing, power and sign-off figure below is of release 1.2 (RTL of `dc26852`),
+  and the views in `views/` are that release's.
+- The result rate at passes of exactly `LANES` cycles is not mended: FP8 with
+  K = `LANES` gives 121.8 products a cycle instead of 128 (152.3 instead of 160
+  with five lanes) in the sequencer bench. Both result buffers are single-port
+  SRAMs that are written and read at one word a cycle, so a buffer must pass
+  from its last read to its next write with no idle cycle, and a mend needs a
+  new arrangement of the drain. One trial (reserving behind the read address)
+  halved the rate and was dropped.
+- The capture-mode crossings waiver of the sign-off configuration is unchanged.
+  The RTL now blocks the APB handshake in scan mode, so that a capture loads no
+  word of the other clock, but the crossings check reads the final netlist and
+  was not run in capture on this RTL, so the waiver was not narrowed.
+
 The picture is the routed cluster of release 1.2 (commit `dc26852`), drawn by
 `scripts/layout_picture.tcl`: the four tiles in a 2 x 2 array, the top SRAMs at the two
 ends of the north band, and the links between the bands running north to south on M7
