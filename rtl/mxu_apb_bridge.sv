@@ -31,6 +31,7 @@ module mxu_apb_bridge (
   logic [31:0] held_wdata;
   logic        take_access;
   logic        respond;
+  logic        reply_load;
 
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -42,7 +43,11 @@ module mxu_apb_bridge (
 
   // start an access only once the previous acknowledge has been seen low
   assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync;
-  assign respond = request && acknowledge_sync && !scan_mode;
+  assign respond = request && acknowledge_sync;
+
+  // In scan mode the synchronizer outputs come from the chains, so keep the
+  // clk-side reply out of the pclk flops.
+  assign reply_load = respond && !scan_mode;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -52,7 +57,7 @@ module mxu_apb_bridge (
     end else begin
       request <= take_access || (request && !acknowledge_sync);
       apb_pready <= respond;
-      apb_pslverr <= respond && reply_error;
+      apb_pslverr <= reply_load && reply_error;
     end
   end
 
@@ -67,10 +72,11 @@ module mxu_apb_bridge (
     end
   end
 
-  // Return read data for the response cycle only. The register has no reset,
-  // so the reset gates its load in the cycle that the reset clears the request.
+  // Return read data in the response cycle only. Gate the load with the APB
+  // reset as well, because respond still follows the request in the first
+  // cycle of that reset.
   always_ff @(posedge pclk) begin
-    apb_prdata <= respond && apb_rst_n ? reply_rdata : 32'd0;
+    apb_prdata <= (reply_load && apb_rst_n) ? reply_rdata : 32'd0;
   end
 
   // hold both handshake levels low in scan mode
@@ -88,9 +94,9 @@ module mxu_apb_bridge (
 
   // clk side
 
-  // Take a request only with the acknowledge low and no core reset pending.
-  // Scan mode blocks both ends of the handshake as well, so that a capture
-  // loads no word of the other clock.
+  // Take a request only with the acknowledge low, no core reset pending and
+  // scan mode off. The last keeps the pclk-side access out of the clk flops
+  // in scan capture, where request_sync is loaded by the chains.
   assign accept = request_sync && !acknowledge && !command_valid && !reset_pending && !scan_mode;
   assign bridge_busy = command_valid || acknowledge;
 
