@@ -389,9 +389,16 @@ module repair_tb
 
     if (only == "" || only == "done") begin
       $display("repair: core reset after a failed run");
-      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
-      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
-      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
+      // the TAP's 24 flags reach the top SRAMs only with four lanes, so other lane counts use tile 3's last bank
+      if (LANES == 4) begin
+        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
+        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
+        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
+      end else begin
+        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_mask = 64'd1 << 9;
+        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_address = 8'd77;
+        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_value = 1'b1;
+      end
       for (int step = 0; step < 8; step++) begin
         case_done_after_reset(1.0 + 2.0 * step);
       end
