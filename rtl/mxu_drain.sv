@@ -39,12 +39,12 @@ module mxu_drain
 
   localparam int DEPTH = 256;
   localparam logic [8:0] SEAL_ABOVE = 9'(DEPTH - LANES);
+  localparam int FULL_WORDS = (DEPTH / LANES) * LANES;
+  localparam logic ODD_FULL = 1'(FULL_WORDS % 2);
 
-  localparam logic [2:0] BUFFER_EMPTY = 3'd0;
-  localparam logic [2:0] BUFFER_OPEN = 3'd1;
-  localparam logic [2:0] BUFFER_SEALED = 3'd2;
-  localparam logic [2:0] BUFFER_READY = 3'd3;
-  localparam logic [2:0] BUFFER_SENDING = 3'd4;
+  localparam logic [1:0] FILL_EMPTY = 2'd0;
+  localparam logic [1:0] FILL_OPEN = 2'd1;
+  localparam logic [1:0] FILL_SEALED = 2'd2;
 
   logic [3:0]        land_valid;
   logic [3:0][54:0]  land_data;
@@ -53,13 +53,16 @@ module mxu_drain
   logic [CONVERT_STAGES-1:0] convert_valid;
   logic [3:0][15:0]  converted;
 
-  logic [1:0][2:0]   state;
+  logic [1:0][1:0]   fill;
+  logic [1:0]        ready;
+  logic [1:0]        sending;
   logic [1:0][8:0]   reserved;
   logic [1:0]        job_last;
   logic              reserve_sel;
   logic              write_sel;
   logic [7:0]        write_addr;
   logic              write_valid;
+  logic              write_bank;
   logic [8:0]        reserve_base;
   logic [8:0]        reserve_count;
   logic              seal;
@@ -73,12 +76,16 @@ module mxu_drain
   logic              odd_next;
   logic [1:0]        owed;
   logic              stream_start;
+  logic              stream_chain;
+  logic              start_sel;
+  logic              read_bank;
+  logic              read_blocked;
   logic              read_even;
   logic              read;
   logic              read_final;
 
   logic [1:0]        tag_valid;
-  logic [1:0]        tag_sel;
+  logic [1:0]        tag_bank;
   logic [1:0]        tag_end;
   logic [1:0]        tag_single;
   logic [1:0]        tag_last;
@@ -137,10 +144,13 @@ module mxu_drain
   assign write_valid = convert_valid[CONVERT_STAGES-1];
 
   // reserve a pass in the filling buffer, and seal it when full or at the job end
-  assign reserve_base = state[reserve_sel] == BUFFER_EMPTY ? 9'd0 : reserved[reserve_sel];
+  // A buffer still being sent takes a pass once its reads have passed the
+  // reserved words, so that its next fill starts without waiting for the send.
+  assign reserve_base = fill[reserve_sel] == FILL_EMPTY ? 9'd0 : reserved[reserve_sel];
   assign reserve_count = reserve_base + 9'(LANES);
   assign seal = pass_final || reserve_count > SEAL_ABOVE;
-  assign pass_room = state[reserve_sel] == BUFFER_EMPTY || state[reserve_sel] == BUFFER_OPEN;
+  assign pass_room = fill[reserve_sel] != FILL_SEALED && !ready[reserve_sel] &&
+                     (!sending[reserve_sel] || reserve_count <= {1'b0, read_addr});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +161,12 @@ module mxu_drain
   end
 
   // write one word a cycle and close a sealed buffer at its last word
-  assign write_closes = write_valid && state[write_sel] == BUFFER_SEALED && {1'b0, write_addr} + 9'd1 == reserved[write_sel];
+  assign write_closes = write_valid && fill[write_sel] == FILL_SEALED && {1'b0, write_addr} + 9'd1 == reserved[write_sel];
+
+  // Words alternate between the two SRAMs, so that one SRAM is free for a read
+  // in every cycle of a full-rate fill. Buffer 1 starts on the other SRAM when
+  // a full buffer holds an odd count, to keep the alternation across buffers.
+  assign write_bank = write_addr[0] ^ (write_sel & ODD_FULL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,21 +188,29 @@ module mxu_drain
     end
   end
 
-  // step each buffer through fill, close and send
+  // step each buffer through reserve, fill and close, and mark it ready to send
   for (genvar b = 0; b < 2; b++) begin : g_state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[b] <= BUFFER_EMPTY;
+        fill[b] <= FILL_EMPTY;
       end else if (pass_reserve && reserve_sel == 1'(b)) begin
-        state[b] <= seal ? BUFFER_SEALED : BUFFER_OPEN;
+        fill[b] <= seal ? FILL_SEALED : FILL_OPEN;
       end else if (write_closes && write_sel == 1'(b)) begin
-        state[b] <= BUFFER_READY;
-      end else if (stream_start && stream_sel == 1'(b)) begin
-        state[b] <= BUFFER_SENDING;
-      end else if (read && read_final && stream_sel == 1'(b)) begin
-        state[b] <= BUFFER_EMPTY;
+        fill[b] <= FILL_EMPTY;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready[b] <= 1'b0;
+      end else if (write_closes && write_sel == 1'(b)) begin
+        ready[b] <= 1'b1;
+      end else if (stream_start && start_sel == 1'(b)) begin
+        ready[b] <= 1'b0;
+      end
+    end
+
+    assign sending[b] = stream_active && stream_sel == 1'(b);
 
     always_ff @(posedge clk) begin
       if (pass_reserve && reserve_sel == 1'(b)) begin
@@ -197,10 +220,17 @@ module mxu_drain
     end
   end
 
-  // send a closed buffer, reading a beat ahead only while the hold has space
-  assign stream_start = !stream_active && state[stream_sel] == BUFFER_READY;
-  assign read_even = stream_active && !odd_next && owed != 2'd2;
-  assign read = read_even || odd_next;
+  // send the closed buffers in turn, the next one from the cycle after the last read
+  assign stream_chain = stream_active && read && read_final;
+  assign start_sel = stream_chain ? !stream_sel : stream_sel;
+  assign stream_start = stream_chain ? ready[start_sel] : !stream_active && ready[start_sel];
+
+  // read one word a cycle from the SRAM that the fill leaves free, a beat
+  // ahead only while the hold has space
+  assign read_bank = read_addr[0] ^ (stream_sel & ODD_FULL);
+  assign read_blocked = write_valid && write_bank == read_bank;
+  assign read_even = stream_active && !odd_next && owed != 2'd2 && !read_blocked;
+  assign read = read_even || (odd_next && !read_blocked);
   assign read_final = {1'b0, read_addr} + 9'd1 == stream_count;
 
   always_ff @(posedge clk) begin
@@ -208,21 +238,24 @@ module mxu_drain
       stream_active <= 1'b0;
       stream_sel <= 1'b0;
       odd_next <= 1'b0;
-    end else if (stream_start) begin
-      stream_active <= 1'b1;
-    end else if (read) begin
-      odd_next <= read_even && !read_final;
-      if (read_final) begin
-        stream_active <= 1'b0;
+    end else begin
+      if (read) begin
+        odd_next <= read_even && !read_final;
+      end
+
+      if (stream_chain) begin
+        stream_active <= stream_start;
         stream_sel <= !stream_sel;
+      end else if (stream_start) begin
+        stream_active <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      stream_count <= reserved[stream_sel];
-      stream_last <= job_last[stream_sel];
+      stream_count <= reserved[start_sel];
+      stream_last <= job_last[start_sel];
       read_addr <= 8'd0;
     end else if (read) begin
       read_addr <= read_addr + 8'd1;
@@ -247,13 +280,13 @@ module mxu_drain
   end
 
   always_ff @(posedge clk) begin
-    tag_sel <= {tag_sel[0], stream_sel};
+    tag_bank <= {tag_bank[0], read_bank};
     tag_end <= {tag_end[0], odd_next || read_final};
     tag_single <= {tag_single[0], read_even && read_final};
     tag_last <= {tag_last[0], stream_last && read_final};
   end
 
-  assign read_word = sram_rdata[tag_sel[1]];
+  assign read_word = sram_rdata[tag_bank[1]];
 
   always_ff @(posedge clk) begin
     if (tag_valid[1] && !tag_end[1]) begin
@@ -266,7 +299,7 @@ module mxu_drain
   assign beat = {tag_single[1], tag_last[1], tag_single[1] ? {64'd0, read_word} : {read_word, low_word}};
 
   // move beats through a two-entry hold to the output register
-  assign out_load = !res_valid && !port_reset && !scan_hold && (hold_count != 2'd0 || beat_valid);
+  assign out_load = (!res_valid || res_ready) && !port_reset && !scan_hold && (hold_count != 2'd0 || beat_valid);
   assign out_next = hold_count != 2'd0 ? hold[0] : beat;
   assign pop = out_load && hold_count != 2'd0;
   assign push = beat_valid && !(out_load && hold_count == 2'd0);
@@ -291,20 +324,20 @@ module mxu_drain
     end
   end
 
-  // Present each beat from flops and reload only after it has gone. Withdraw
-  // it on the synchronized pin reset, ahead of the core reset that the bridge
-  // can hold back.
+  // Present each beat from flops and load the next in the cycle that it goes.
+  // Withdraw it on the synchronized pin reset, ahead of the core reset that
+  // the bridge can hold back.
   always_ff @(posedge clk) begin
     if (!rst_n || port_reset) begin
       res_valid <= 1'b0;
       res_last <= 1'b0;
       res_single <= 1'b0;
-    end else if (res_valid) begin
-      res_valid <= !res_ready;
     end else if (out_load) begin
       res_valid <= 1'b1;
       res_last <= out_next[128];
       res_single <= out_next[129];
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
     end
   end
 
@@ -323,18 +356,18 @@ module mxu_drain
     end
   end
 
-  assign drain_idle = state[0] == BUFFER_EMPTY && state[1] == BUFFER_EMPTY && owed == 2'd0 && !res_valid;
+  assign drain_idle = fill == {2{FILL_EMPTY}} && ready == 2'b00 && !stream_active && owed == 2'd0 && !res_valid;
 
   // result buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic write_here;
     logic read_here;
 
-    assign write_here = write_valid && write_sel == 1'(b);
-    assign read_here = read && stream_sel == 1'(b);
+    assign write_here = write_valid && write_bank == 1'(b);
+    assign read_here = read && read_bank == 1'(b);
     assign sram_ce[b] = write_here || read_here;
     assign sram_we[b] = write_here;
-    assign sram_addr[b] = write_here ? write_addr : read_addr;
+    assign sram_addr[b] = write_here ? {write_sel, write_addr[7:1]} : {stream_sel, read_addr[7:1]};
 
     sram_256x64 u_sram (
       .clk         (clk),

@@ -359,7 +359,10 @@ module seq_tb;
         end else begin
           beat_t want;
           want = expected.pop_front();
-          words_since_start += want.words;
+          // a beat that goes in the START cycle is the previous job's, and RES_COUNT restarts after it
+          if (!job_start) begin
+            words_since_start += want.words;
+          end
           if (res_data !== want.data || res_last !== want.last) begin
             errors++;
             if (errors < 20) begin
