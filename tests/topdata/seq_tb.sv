@@ -14,10 +14,12 @@ module seq_tb;
   typedef struct {
     logic [127:0] data;
     logic         last;
+    logic         first;
     int           words;
   } beat_t;
 
   localparam int CAPACITY = 256 / LANES * LANES;
+  localparam int RATE_ROWS = LANES == 4 ? 64 : 32;
 
   logic clk;
   logic rst_n;
@@ -90,7 +92,11 @@ module seq_tb;
   int     seed;
   int     room_waits;
   bit     corrupt;
+  bit     rate_suite;
+  int     start_cycle;
+  int     done_cycle;
   int     go_cycles [$];
+  int     send_cycles [$];
   logic         held_valid;
   logic [127:0] held_data;
   logic         held_last;
@@ -241,6 +247,12 @@ module seq_tb;
       if (job_busy && !pass_room) begin
         room_waits++;
       end
+      if (job_start) begin
+        start_cycle <= cycle;
+      end
+      if (job_done) begin
+        done_cycle <= cycle;
+      end
     end
   end
 
@@ -316,6 +328,7 @@ module seq_tb;
         beat.words = index + 1 < count ? 2 : 1;
         beat.data = {beat.words == 2 ? words[start + index + 1] : 64'd0, words[start + index]};
         beat.last = start + CAPACITY >= words.size() && index + 2 >= count;
+        beat.first = index == 0;
         if (corrupt && expected.size() == 100) begin
           beat.data[3] = !beat.data[3];
         end
@@ -324,12 +337,17 @@ module seq_tb;
     end
   endtask
 
-  // drive res_ready: always high, or low for long random stretches after one of 3,000 cycles
+  // drive res_ready: always high, low for long random stretches after one of 3,000 cycles, or low in 30% of cycles
   initial begin
     res_ready = 1'b1;
     wait (rst_n);
     process::self().srandom(seed + 1);
-    if (stall_mode != 0) begin
+    if (stall_mode == 2) begin
+      forever begin
+        @(negedge clk);
+        res_ready = $urandom_range(99) >= 30;
+      end
+    end else if (stall_mode != 0) begin
       repeat (200) @(negedge clk);
       res_ready = 1'b0;
       repeat (3000) @(negedge clk);
@@ -360,6 +378,9 @@ module seq_tb;
           beat_t want;
           want = expected.pop_front();
           words_since_start += want.words;
+          if (want.first) begin
+            send_cycles.push_back(cycle);
+          end
           if (res_data !== want.data || res_last !== want.last) begin
             errors++;
             if (errors < 20) begin
@@ -385,11 +406,25 @@ module seq_tb;
     while (job_busy) begin
       @(negedge clk);
     end
+    if (rate_suite) begin
+      wait_for_stream();
+    end
     for (int v = 0; v < job.v; v++) begin
       vector_jobs.push_back(job);
     end
-    repeat ($urandom_range(3)) @(negedge clk);
+
+    // Start a rate job only with both activation buffers loaded and the drain idle, because
+    // the cycle count from START must not depend on the job before it.
+    if (rate_suite) begin
+      while (vectors_buffered != 2'(job.v < 2 ? job.v : 2)) begin
+        @(negedge clk);
+      end
+      repeat (4) @(negedge clk);
+    end else begin
+      repeat ($urandom_range(3)) @(negedge clk);
+    end
     go_cycles.delete();
+    send_cycles.delete();
     cfg_fmt = 3'(job.fmt);
     cfg_k = 9'(job.k);
     cfg_r = 9'(job.r);
@@ -432,6 +467,76 @@ module seq_tb;
     end
   endtask
 
+  // wait until every expected beat has arrived and the drain is idle
+  task automatic wait_for_stream();
+    for (int guard = 0; guard < 100000 && (expected.size() != 0 || !drain_idle); guard++) begin
+      @(negedge clk);
+    end
+    if (expected.size() != 0 || !drain_idle) begin
+      $fatal(1, "seq_tb: the stream never drained, %0d beats outstanding", expected.size());
+    end
+  endtask
+
+  function automatic string format_name(int fmt);
+    return fmt == FMT_INT8 ? "INT8" : fmt == FMT_E5M2 ? "E5M2" : "E4M3";
+  endfunction
+
+  // run a row length at V = 4 and V = 12, and hold the 8 extra vectors to the full pass rate
+  task automatic run_rate(int fmt, int k);
+    int counts [2];
+    int spent [2];
+    int length;
+    int ideal;
+    int extra;
+    int products;
+    int gap_low;
+    int gap_high;
+    real rate;
+    real full_rate;
+
+    counts = '{4, 12};
+    foreach (counts[i]) begin
+      run_job('{fmt, k, RATE_ROWS, counts[i]});
+      spent[i] = done_cycle - start_cycle;
+      wait_for_stream();
+
+      // count the job's words
+      if (words_since_start != counts[i] * RATE_ROWS * LANES || res_count != 32'(words_since_start)) begin
+        errors++;
+        $display("seq_tb: %0d words and RES_COUNT %0d, expected %0d", words_since_start, res_count,
+                 counts[i] * RATE_ROWS * LANES);
+      end
+
+      // report the spacing of buffer sends
+      gap_low = 0;
+      gap_high = 0;
+      for (int b = 1; b < send_cycles.size(); b++) begin
+        int gap;
+        gap = send_cycles[b] - send_cycles[b - 1];
+        gap_low = b == 1 || gap < gap_low ? gap : gap_low;
+        gap_high = gap > gap_high ? gap : gap_high;
+      end
+      $display("seq_tb: %s K %0d R %0d V %0d: done %0d cycles from START, %0d words, %0d buffers %0d to %0d cycles apart",
+               format_name(fmt), k, RATE_ROWS, counts[i], spent[i], words_since_start, send_cycles.size(),
+               gap_low, gap_high);
+    end
+
+    // compare the extra cycles with the full rate
+    length = k * (fmt == FMT_INT8 ? 2 : 1);
+    ideal = (counts[1] - counts[0]) * RATE_ROWS * (length > LANES ? length : LANES);
+    extra = spent[1] - spent[0];
+    products = (counts[1] - counts[0]) * RATE_ROWS * LANES * 4 * k * elements_of(fmt);
+    rate = real'(products) / real'(extra);
+    full_rate = real'(products) / real'(ideal);
+    $display("seq_tb: %s K %0d: %0d more vectors took %0d cycles, %0d at full rate, %0.1f of %0.1f products a cycle%s",
+             format_name(fmt), k, counts[1] - counts[0], extra, ideal, rate, full_rate,
+             stall_mode == 0 ? "" : " with res_ready stalled");
+    if (stall_mode == 0 && (extra > ideal + 2 || extra < ideal - 2)) begin
+      errors++;
+      $display("seq_tb: %s K %0d runs below the full rate", format_name(fmt), k);
+    end
+  endtask
+
   initial begin
     stall_mode = 0;
     seed = 1;
@@ -439,9 +544,12 @@ module seq_tb;
     void'($value$plusargs("seed=%d", seed));
     process::self().srandom(seed);
     corrupt = $test$plusargs("corrupt");
+    rate_suite = $test$plusargs("rate");
     errors = 0;
     room_waits = 0;
     cycle = 0;
+    start_cycle = 0;
+    done_cycle = 0;
     passes_before = 0;
     words_since_start = 0;
     held_valid = 1'b0;
@@ -456,19 +564,31 @@ module seq_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    // short rows, every format, INT8 at half rate, and the longest row
-    jobs.push_back('{FMT_E4M3, 1, 64, 5});
-    jobs.push_back('{FMT_E4M3, 2, 60, 4});
-    jobs.push_back('{FMT_E2M3, 3, 21, 3});
-    jobs.push_back('{FMT_E2M1, 4, 32, 4});
-    jobs.push_back('{FMT_INT8, 1, 50, 6});
-    jobs.push_back('{FMT_INT8, 3, 10, 5});
-    jobs.push_back('{FMT_E4M3, 8, 8, 6});
-    jobs.push_back('{FMT_E2M1, 1, 1, 20});
-    jobs.push_back('{FMT_INT4, 16, 4, 3});
-    jobs.push_back('{FMT_E4M3, 256, 1, 2});
-    jobs.push_back('{FMT_E5M2, 5, 32, 2});
-    jobs.push_back('{FMT_E3M2, 2, 64, 3});
+    // Run passes of exactly LANES cycles in FP8 and INT8, which make one result word a cycle,
+    // and passes of twice that length as a control.
+    if (rate_suite) begin
+      run_rate(FMT_E4M3, LANES);
+      if (LANES % 2 == 0) begin
+        run_rate(FMT_INT8, LANES / 2);
+      end else begin
+        $display("seq_tb: no INT8 rate job, K = LANES / 2 is not whole");
+      end
+      run_rate(FMT_E4M3, 2 * LANES);
+    end else begin
+      // short rows, every format, INT8 at half rate, and the longest row
+      jobs.push_back('{FMT_E4M3, 1, 64, 5});
+      jobs.push_back('{FMT_E4M3, 2, 60, 4});
+      jobs.push_back('{FMT_E2M3, 3, 21, 3});
+      jobs.push_back('{FMT_E2M1, 4, 32, 4});
+      jobs.push_back('{FMT_INT8, 1, 50, 6});
+      jobs.push_back('{FMT_INT8, 3, 10, 5});
+      jobs.push_back('{FMT_E4M3, 8, 8, 6});
+      jobs.push_back('{FMT_E2M1, 1, 1, 20});
+      jobs.push_back('{FMT_INT4, 16, 4, 3});
+      jobs.push_back('{FMT_E4M3, 256, 1, 2});
+      jobs.push_back('{FMT_E5M2, 5, 32, 2});
+      jobs.push_back('{FMT_E3M2, 2, 64, 3});
+    end
 
     foreach (jobs[j]) begin
       run_job(jobs[j]);
