@@ -95,7 +95,7 @@ module mxu_drain
   logic              beat_valid;
   logic [129:0]      beat;
   logic [1:0]        hold_count;
-  logic [1:0][129:0] hold;
+  logic [2:0][129:0] hold;
   logic              out_load;
   logic [129:0]      out_next;
   logic              res_single;
@@ -229,7 +229,7 @@ module mxu_drain
   // ahead only while the hold has space
   assign read_bank = read_addr[0] ^ (stream_sel & ODD_FULL);
   assign read_blocked = write_valid && write_bank == read_bank;
-  assign read_even = stream_active && !odd_next && owed != 2'd2 && !read_blocked;
+  assign read_even = stream_active && !odd_next && owed != 2'd3 && !read_blocked;
   assign read = read_even || (odd_next && !read_blocked);
   assign read_final = {1'b0, read_addr} + 9'd1 == stream_count;
 
@@ -298,7 +298,7 @@ module mxu_drain
   assign beat_valid = tag_valid[1] && tag_end[1];
   assign beat = {tag_single[1], tag_last[1], tag_single[1] ? {64'd0, read_word} : {read_word, low_word}};
 
-  // move beats through a two-entry hold to the output register
+  // move beats through a three-entry hold to the output register
   assign out_load = (!res_valid || res_ready) && !port_reset && !scan_hold && (hold_count != 2'd0 || beat_valid);
   assign out_next = hold_count != 2'd0 ? hold[0] : beat;
   assign pop = out_load && hold_count != 2'd0;
@@ -312,15 +312,13 @@ module mxu_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      hold[0] <= (push && hold_count == 2'd1) ? beat : hold[1];
-    end else if (push && hold_count == 2'd0) begin
-      hold[0] <= beat;
-    end
-
-    if (push && hold_count == (pop ? 2'd2 : 2'd1)) begin
-      hold[1] <= beat;
+  for (genvar i = 0; i < 3; i++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (push && 2'(i) == hold_count - 2'(pop)) begin
+        hold[i] <= beat;
+      end else if (pop && i < 2) begin
+        hold[i] <= hold[(i + 1) % 3];
+      end
     end
   end
 
