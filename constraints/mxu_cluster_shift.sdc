@@ -10,13 +10,6 @@ create_clock -name tck -period 40000 [get_ports tck]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
 
-# APB bridge
-# The bridge's words cross between pclk and clk only under its handshake, in functional operation. While
-# shifting, its flops take their chain inputs, so their data inputs keep no hold check across the two
-# clocks; the chains keep theirs.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_bridge.command_*/D}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regs.u_bridge.apb_prdata*/D}]
-
 # Scan ports take 4 ns of the 10 ns shift period
 set scan_share 0.4
 

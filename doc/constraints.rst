@@ -176,12 +176,6 @@ files. The table lists them all.
      - all but shift
      - the APB bridge crosses by a four-phase level handshake through two-flop
        synchronizers
-   * - ``set_false_path -hold`` from ``pclk`` to the bridge's ``command_*`` data
-       inputs, and from ``clk`` to its ``apb_prdata*`` data inputs
-     - shift
-     - ``clk`` and ``pclk`` are timed as one clock while shifting, and the bridge's
-       flops then take their chain inputs, so their data inputs cross only under the
-       handshake in functional operation; the chains keep their hold check
    * - the same between ``tck`` and ``clk``
      - all
      - MBIST start, done, running and the fail flags cross by a level handshake

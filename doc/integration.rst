@@ -505,7 +505,9 @@ their place in its JTAG chain. The part number and bit 0 are fixed in the base l
      - ``clk`` at 1,111 ps
 
 ``scan_mode`` holds every SRAM chip enable low and the APB and MBIST handshakes
-inactive. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
+inactive, and stops the APB bridge's command and reply registers from loading, so
+no flop captures a word from the other clock and a capture needs no mask for the
+crossings. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
 2,701 flops each (*Own checks on the final netlists*). The sequences for test-mode
 entry, scan, MBIST and the TAP checks, with their expected results, are in the
 *Production test hand-off*, sections *Test-mode entry and scan*, *MBIST* and

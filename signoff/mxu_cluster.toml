@@ -87,14 +87,14 @@ reason = "lockup latches where a chain passes from one clock tree to another"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_bridge.request*", "u_regs.u_bridge.acknowledge*"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "request and acknowledge levels of the APB bridge"
 
 # The held access and the reply stay still while the handshake level that enables their capture passes its synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_bridge.held_*", "u_regs.u_bridge.reply_*"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "APB access and reply words, captured under the synchronized request and acknowledge"
 
 # The captured done also takes the controller's done gated by the core reset, so that it falls a clk
@@ -103,14 +103,14 @@ reason = "APB access and reply words, captured under the synchronized request an
 scheme = "other"
 from = ["u_mbist.done*", "u_rst.core_rst_n*"]
 to = ["u_tap.dr_shift*"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "MBIST done gated by the core reset into the TAP capture, which may resolve either way in the cycle it falls; a capture that reads it high still reads the run's fail flags, because they clear a clk cycle later and the path is bounded to one clk period"
 
 # TAP and MBIST controller: start level and its acknowledge, done and running through synchronizers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_start_req*", "u_mbist.start_ack*", "u_mbist.done*", "u_mbist.running*"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "MBIST start handshake and status levels between tck and clk"
 
 # Fail flags are sticky and change only at a run's start, when done is low, and at a core reset, which
@@ -118,14 +118,14 @@ reason = "MBIST start handshake and status levels between tck and clk"
 [[crossing]]
 scheme = "static"
 from = ["u_*.mbist_fail*", "tile_fail_landed*"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "sticky MBIST fail flags, read through the TAP after the synchronized done"
 
 # Core and APB resets enter through two-flop synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func", "mbist"]
+modes = ["func", "capture", "mbist"]
 reason = "asynchronous resets at the cluster pins"
 
 # The TAP reset clears the TAP directly, as IEEE 1149.1 allows; tck does not run while it rises
@@ -133,14 +133,6 @@ reason = "asynchronous resets at the cluster pins"
 scheme = "other"
 from = ["trst_n"]
 reason = "asynchronous TAP reset, released with tck stopped"
-
-# In capture, test mode holds the handshake outputs inactive and each clock gives one pulse, so what a
-# crossing captures is masked by the tester. Shift moves only the chains, and is not searched.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_regs.u_bridge.*", "u_tap.mbist_start_req*", "u_mbist.*", "u_*.mbist_fail*", "tile_fail_landed*"]
-modes = ["capture"]
-reason = "scan capture, one pulse of each clock, with the crossings' captures masked by the tester"
 
 # Hand-off views equal to those of this build
 [[rebuilt]]
