@@ -321,8 +321,9 @@ ends with a beat whose bits 127:64 are zero. ``res_last`` marks the final beat
 of every job. A buffer holding only part of a job is not sent before it is
 full, so results can wait there while the job waits for vectors.
 
-The stream sends at most one beat every two ``clk`` cycles, since a beat is
-reloaded only in the cycle after the last one has gone.
+The stream can send a beat in every ``clk`` cycle, as it does with the beats
+that wait after ``res_ready`` was low. The result SRAMs give one word a cycle,
+so a job at full rate offers a beat every second cycle.
 
 Holding ``res_ready`` low never loses a result. Once both buffers are closed
 and unsent, the sequencer stops at the next pass boundary and the tiles wait.
@@ -466,7 +467,7 @@ It begins once the cluster is idle and takes well under the 30,000 ``clk``
 cycles allowed. Poll until done is captured high, then read the fail flags,
 which read zero until done. Flag 5t+l is the weight bank of lane l in tile t
 (l = 0 to 3), flag 5t+4 is the activation bank of tile t, flags 20 and 21 are
-the top activation buffers and flags 22 and 23 the result buffers.
+the top activation buffers and flags 22 and 23 the two result SRAMs.
 
 Scan
 ~~~~

@@ -289,13 +289,17 @@ The drain converts the four tiles' results of one cycle to BF16 and writes them
 as one 64-bit word to the filling result buffer: tile t's result in bits
 ``[16t+15:16t]``. A result word therefore holds (vector v, row r, lane l) for
 tiles 0 to 3, and words leave in the order v, r, l. Each result buffer holds 256
-words (1,024 results).
+words (1,024 results). The two buffers share the two result SRAMs, and the
+words of each buffer alternate between them, so that a fill at one word a cycle
+leaves one SRAM free for a read in every cycle. A read yields to a write.
 
 Before each pass the sequencer reserves ``LANES`` words in the filling buffer,
 counting words still in flight. When the filling buffer cannot take another
-pass, or the job has ended, it is closed and handed to the stream, provided
-the other buffer has been sent; otherwise the sequencer waits at the pass
-boundary. ``res_ready`` low therefore stops the sequencer at a pass boundary
+pass, or the job has ended, it is closed and handed to the stream, which sends
+the closed buffers in turn, the next from the cycle after the last read of the
+one before. The next fill may begin in a buffer that is still being sent once
+the stream has read past the words that it reserves; otherwise the sequencer
+waits at the pass boundary. ``res_ready`` low therefore stops the sequencer at a pass boundary
 once both buffers are full, and never loses a result. A job with any number of
 rows runs, since the buffers swap at pass boundaries.
 
@@ -481,7 +485,7 @@ vectors included, are undefined afterwards.
    * - 20, 21
      - top activation buffers 0 and 1
    * - 22, 23
-     - top result buffers 0 and 1
+     - top result SRAMs 0 and 1, each holding half of both result buffers
 
 TAP. IEEE 1149.1 with a 4-bit instruction register that captures 0101 and
 resets to IDCODE. TDO changes on the falling edge of ``tck``. There is no

@@ -177,7 +177,7 @@ cycles from the update of start to the capture of done.
    * - 20, 21
      - top activation buffers 0 and 1
    * - 22, 23
-     - top result buffers 0 and 1
+     - top result SRAMs 0 and 1, each holding half of both result buffers
 
 SRAM contents are undefined after a run. A ``trst_n`` during a run does not
 stop it, and its done and flags can be read afterwards.
