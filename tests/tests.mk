@@ -17,6 +17,7 @@ unit-test:
 	$(MAKE) -C tests/resets test
 	$(MAKE) -C tests/mbistwait test
 	$(MAKE) -C tests/repair test
+	$(MAKE) -C tests/apbtime test selftest
 
 # cluster bench, mutants and coverage at both levels, by the sign-off command
 bench-test:
