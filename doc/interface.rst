@@ -342,12 +342,15 @@ APB port
 
 The port follows AMBA APB with ``apb_pready`` and ``apb_pslverr`` and
 without ``pprot`` or ``pstrb``. An access is carried into the ``clk`` domain
-by a four-phase handshake, so every access has wait states. With ``clk``
-running, an access ends about five ``pclk`` cycles after its access phase
-starts, and the next access can start about three cycles after that. Do not
-rely on these counts. ``apb_pready`` is high for one cycle, with
-``apb_pslverr`` and, for a read, ``apb_prdata``. A refused write changes
-nothing, and a refused read returns zero.
+by a four-phase handshake, so every access has wait states. With ``clk`` at
+its rated period and neither a reset nor ``scan_mode`` acting, it has exactly
+four. The access then ends at the fifth rising edge of ``pclk`` after the edge
+that ends its setup phase, where ``apb_pready`` is sampled high. This holds
+for reads and writes, accepted or refused, at any phase of ``pclk`` against
+``clk``. The next access can start its setup phase in the following cycle.
+``apb_pready`` is high for one cycle, with ``apb_pslverr`` and, for a read,
+``apb_prdata``. A refused write changes nothing, and a refused read returns
+zero.
 
 Registers
 ~~~~~~~~~
