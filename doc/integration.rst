@@ -430,8 +430,9 @@ final netlists; both passed in *Make signoff from a clean checkout*. No static c
 each stage A flop stands at the west edge and each stage B flop at the east edge,
 beside its pins.
 
-Both stages are scan flops on the chains. While the cluster is in scan test,
-``pt_out_*`` carries scan data and not the neighbor's bus.
+Both stages are scan flops on the chains. With ``scan_en`` low, in scan capture as
+well, the bus repeats its input two cycles later, and scan shift replaces it with
+scan data.
 
 Resets
 ------
@@ -620,8 +621,8 @@ Other limitations:
   copies apart by their place in its JTAG chain.
 * Global routing of the cluster leaves 1 gcell edge on M5 with more wires than free
   tracks; detailed routing resolves it with no violation.
-* ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
-  the neighbor's data in scan shift or capture.
+* ``res_data`` and ``pt_out_*`` are not reset. In scan shift the pass-through bus
+  carries scan data instead of the neighbor's.
 * APB write data bits 31 to 25 are not stored by any register.
 * The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
   45,246 and 17,226 as sign-off counts the synthesized netlists of release 1.0. The

@@ -334,8 +334,10 @@ Pass-through bus
 
 ``pt_out_valid`` and ``pt_out_data`` repeat ``pt_in_valid`` and
 ``pt_in_data`` exactly two ``clk`` cycles later, on every bit and in every
-state of the cluster, including every reset, scan shift aside. The stages have
-no reset, so the outputs are known two cycles after the inputs are driven.
+state of the cluster, including every reset and scan capture, provided
+``scan_en`` is low at both edges. Scan shift replaces the bus with scan data,
+because both stages are on the chains. The stages have no reset, so the
+outputs are known two cycles after the inputs are driven.
 
 APB port
 --------

@@ -445,7 +445,7 @@ Pass-through bus
 ``pt_in_valid`` and ``pt_in_data`` reach ``pt_out_valid`` and ``pt_out_data``
 through two flop stages, stage A near the west edge and stage B near the east
 edge, so the latency is exactly two cycles on every bit in every state of the
-cluster.
+cluster except scan shift.
 
 Test
 ----
