@@ -502,7 +502,10 @@ bank, buffer or stream.
      - Armed. Its beats wait with ``ld_ready`` low until busy falls.
    * - Activation descriptor while both activation buffers hold vectors
      - Armed. Its beats wait with ``ld_ready`` low until the broadcast of one
-       buffer's vector has ended.
+       buffer's vector has ended, and every other ``LD_DESC`` is refused
+       meanwhile. With no job started, only a START on the weights already
+       loaded or a core reset ends the wait, so load the next job's weights
+       before the descriptor of a third vector.
    * - Activation load into the filling buffer while the other is broadcast
      - Free. The two buffers are separate SRAMs.
    * - ``LD_DESC`` while a descriptor is armed
