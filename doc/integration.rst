@@ -439,8 +439,11 @@ Resets
 
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous active-low inputs, and each
 clock must run while its reset is asserted. At power-up assert all three together,
-with the clocks running, and hold ``rst_n`` for at least 8 ``pclk`` cycles and 24
-``clk`` cycles, so that the APB bridge has settled before the core reset ends.
+with the clocks running. Hold ``presetn`` for at least 3 ``pclk`` cycles, and
+``rst_n`` for at least 8 ``pclk`` cycles and 24 ``clk`` cycles, so that the APB
+bridge has settled before the core reset ends. ``presetn`` may end before ``rst_n``.
+An APB access started in between waits with ``apb_pready`` low until the core reset
+has ended, and then takes effect once on the reset state.
 
 .. list-table::
    :header-rows: 1

@@ -37,8 +37,16 @@ Each reset is an active-low input that may assert at any time, and its clock
 must run while it is asserted. ``rst_n`` and ``presetn`` pass through two-flop
 synchronizers, so their effect ends two or more cycles of their own clock
 after the pin rises. A pulse of at least two cycles of the reset's clock
-always gives the full reset, and a shorter one may be missed. ``trst_n`` resets the TAP asynchronously. What each reset
-does alone is given under `Resets`_.
+always gives the full reset, and a shorter one may be missed. ``trst_n``
+resets the TAP asynchronously. What each reset does alone is given under
+`Resets`_.
+
+At power-up, assert all three resets together with the clocks running. Hold
+``presetn`` for at least 3 ``pclk`` cycles, one more than a later APB reset
+needs, because the ``clk`` side of the bridge's handshake starts unknown. Hold
+``rst_n`` for at least 8 ``pclk`` and 24 ``clk`` cycles. ``presetn`` may end
+before ``rst_n``. An access started in between waits with ``apb_pready`` low
+until the core reset has ended, and then takes effect once on the reset state.
 
 Ports
 -----

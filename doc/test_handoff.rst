@@ -57,8 +57,9 @@ Pins and clocks
      - chain c runs from ``scan_in[c]`` to ``scan_out[c]``
 
 At power-up, assert ``rst_n``, ``presetn`` and ``trst_n`` together with the
-clocks running, and hold ``rst_n`` for at least 8 ``pclk`` and 24 ``clk``
-cycles.
+clocks running. Hold ``presetn`` for at least 3 ``pclk`` cycles and ``rst_n``
+for at least 8 ``pclk`` and 24 ``clk`` cycles. ``presetn`` may end before
+``rst_n``.
 
 TAP registers
 -------------
