@@ -430,16 +430,20 @@ final netlists; both passed in *Make signoff from a clean checkout*. No static c
 each stage A flop stands at the west edge and each stage B flop at the east edge,
 beside its pins.
 
-Both stages are scan flops on the chains. While the cluster is in scan test,
-``pt_out_*`` carries scan data and not the neighbor's bus.
+Both stages are scan flops on the chains. With ``scan_en`` low, in scan capture as
+well, the bus repeats its input two cycles later, and scan shift replaces it with
+scan data.
 
 Resets
 ------
 
 ``rst_n``, ``presetn`` and ``trst_n`` are asynchronous active-low inputs, and each
 clock must run while its reset is asserted. At power-up assert all three together,
-with the clocks running, and hold ``rst_n`` for at least 8 ``pclk`` cycles and 24
-``clk`` cycles, so that the APB bridge has settled before the core reset ends.
+with the clocks running. Hold ``presetn`` for at least 3 ``pclk`` cycles, and
+``rst_n`` for at least 8 ``pclk`` cycles and 24 ``clk`` cycles, so that the APB
+bridge has settled before the core reset ends. ``presetn`` may end before ``rst_n``.
+An APB access started in between waits with ``apb_pready`` low until the core reset
+has ended, and then takes effect once on the reset state.
 
 .. list-table::
    :header-rows: 1
@@ -622,8 +626,8 @@ Other limitations:
   copies apart by their place in its JTAG chain.
 * Global routing of the cluster leaves 1 gcell edge on M5 with more wires than free
   tracks; detailed routing resolves it with no violation.
-* ``res_data`` and ``pt_out_*`` are not reset. The pass-through bus does not carry
-  the neighbor's data in scan shift or capture.
+* ``res_data`` and ``pt_out_*`` are not reset. In scan shift the pass-through bus
+  carries scan data instead of the neighbor's.
 * APB write data bits 31 to 25 are not stored by any register.
 * The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
   45,246 and 17,226 as sign-off counts the synthesized netlists of release 1.0. The

@@ -37,8 +37,16 @@ Each reset is an active-low input that may assert at any time, and its clock
 must run while it is asserted. ``rst_n`` and ``presetn`` pass through two-flop
 synchronizers, so their effect ends two or more cycles of their own clock
 after the pin rises. A pulse of at least two cycles of the reset's clock
-always gives the full reset, and a shorter one may be missed. ``trst_n`` resets the TAP asynchronously. What each reset
-does alone is given under `Resets`_.
+always gives the full reset, and a shorter one may be missed. ``trst_n``
+resets the TAP asynchronously. What each reset does alone is given under
+`Resets`_.
+
+At power-up, assert all three resets together with the clocks running. Hold
+``presetn`` for at least 3 ``pclk`` cycles, one more than a later APB reset
+needs, because the ``clk`` side of the bridge's handshake starts unknown. Hold
+``rst_n`` for at least 8 ``pclk`` and 24 ``clk`` cycles. ``presetn`` may end
+before ``rst_n``. An access started in between waits with ``apb_pready`` low
+until the core reset has ended, and then takes effect once on the reset state.
 
 Ports
 -----
@@ -335,20 +343,25 @@ Pass-through bus
 
 ``pt_out_valid`` and ``pt_out_data`` repeat ``pt_in_valid`` and
 ``pt_in_data`` exactly two ``clk`` cycles later, on every bit and in every
-state of the cluster, including every reset, scan shift aside. The stages have
-no reset, so the outputs are known two cycles after the inputs are driven.
+state of the cluster, including every reset and scan capture, provided
+``scan_en`` is low at both edges. Scan shift replaces the bus with scan data,
+because both stages are on the chains. The stages have no reset, so the
+outputs are known two cycles after the inputs are driven.
 
 APB port
 --------
 
 The port follows AMBA APB with ``apb_pready`` and ``apb_pslverr`` and
 without ``pprot`` or ``pstrb``. An access is carried into the ``clk`` domain
-by a four-phase handshake, so every access has wait states. With ``clk``
-running, an access ends about five ``pclk`` cycles after its access phase
-starts, and the next access can start about three cycles after that. Do not
-rely on these counts. ``apb_pready`` is high for one cycle, with
-``apb_pslverr`` and, for a read, ``apb_prdata``. A refused write changes
-nothing, and a refused read returns zero.
+by a four-phase handshake, so every access has wait states. With ``clk`` at
+its rated period and neither a reset nor ``scan_mode`` acting, it has exactly
+four. The access then ends at the fifth rising edge of ``pclk`` after the edge
+that ends its setup phase, where ``apb_pready`` is sampled high. This holds
+for reads and writes, accepted or refused, at any phase of ``pclk`` against
+``clk``. The next access can start its setup phase in the following cycle.
+``apb_pready`` is high for one cycle, with ``apb_pslverr`` and, for a read,
+``apb_prdata``. A refused write changes nothing, and a refused read returns
+zero.
 
 Registers
 ~~~~~~~~~
@@ -498,7 +511,10 @@ bank, buffer or stream.
      - Armed. Its beats wait with ``ld_ready`` low until busy falls.
    * - Activation descriptor while both activation buffers hold vectors
      - Armed. Its beats wait with ``ld_ready`` low until the broadcast of one
-       buffer's vector has ended.
+       buffer's vector has ended, and every other ``LD_DESC`` is refused
+       meanwhile. With no job started, only a START on the weights already
+       loaded or a core reset ends the wait, so load the next job's weights
+       before the descriptor of a third vector.
    * - Activation load into the filling buffer while the other is broadcast
      - Free. The two buffers are separate SRAMs.
    * - ``LD_DESC`` while a descriptor is armed
