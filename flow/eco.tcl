@@ -1,6 +1,7 @@
 # Last timing fixes on the routed layout
 
 source flow/corners.tcl
+source flow/reroute.tcl
 
 # Spans on sign-off's wire model
 # Sign-off's extraction makes a straight wire one resistor with all its capacitance at one end, where the
@@ -319,6 +320,8 @@ proc route_changed {before round} {
     global_route -end_incremental
     detailed_route -output_drc $::reports/9_eco_drc.rpt -verbose 1
     puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
+
+    reroute_faults "eco: round $round" $::reports/9_eco_drc.rpt {}
 }
 
 # Extracts the routed layout, and times it on that

@@ -22,7 +22,7 @@ build/flow/%/6_cts.odb: build/flow/%/5_place.odb flow/cts.tcl flow/corners.tcl c
 	$(call layout_log_check,build/flow/$*/6_cts.log)
 
 # Global route, repair and detailed route
-build/flow/%/7_route.odb: build/flow/%/6_cts.odb flow/route.tcl flow/corners.tcl
+build/flow/%/7_route.odb: build/flow/%/6_cts.odb flow/route.tcl flow/corners.tcl flow/reroute.tcl
 	STAGE_INPUT=6_cts.odb $(call layout,$*,flow/route.tcl,build/flow/$*/7_route.log)
 
 # Fill, checks, DEF, netlist and parasitics
@@ -36,7 +36,7 @@ build/flow/%/8_final.def build/flow/%/8_final.v build/flow/%/8_final.spef: build
 $(CLUSTER)/6_cts.odb $(CLUSTER)/7_route.odb $(CLUSTER)/8_final.odb: $(FINAL_VIEWS)
 
 # Last timing fixes on the routed layout
-build/flow/%/9_eco.odb: build/flow/%/8_final.odb flow/eco.tcl flow/corners.tcl
+build/flow/%/9_eco.odb: build/flow/%/8_final.odb flow/eco.tcl flow/corners.tcl flow/reroute.tcl
 	STAGE_INPUT=8_final.odb $(call layout,$*,flow/eco.tcl,build/flow/$*/9_eco.log)
 
 build/flow/%/9_eco.def build/flow/%/9_eco.v build/flow/%/9_eco.spef: build/flow/%/9_eco.odb

@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source flow/corners.tcl
+source flow/reroute.tcl
 
 # The cluster's spans between its bands on M7 alone (flow/long_links.tcl); the setting is not kept in
 # the database
@@ -48,6 +49,7 @@ if {$worst_setup < -20 || $worst_hold < -5} {
 # Route in detail
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1 {*}$detailed_route_options
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
+reroute_faults route $reports/7_route_drc.rpt $detailed_route_options
 check_antennas -report_file $reports/7_route_antennas.txt
 
 # Save before extraction, which drops the router's patches
