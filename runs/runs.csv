@@ -45,3 +45,6 @@ release_1.2 tile,mxu_tile,release sign-off passed,0.059,0.000,0.009,none,0,20563
 rehearsal_1.2 tile,mxu_tile,sign-off passed but function (not run),0.059,0.000,0.009,none,0,20563 die,50282,,eco_rehearsal.rst
 make_signoff 1.2 pass 3 cluster,mxu_cluster,release sign-off failed (clocks: port skew 58.9 ps at SS),,,,2 gcells,0,119860 die,,,release_1.2.rst
 release_1.2 cluster,mxu_cluster,release sign-off passed,0.105,0.000,0.008,1 gcell,0,119860 die,26179,1.9,release_1.2.rst
+rtl_repair tile,mxu_tile,sign-off passed,0.059,0.000,0.009,none,0,20563 die,50282,4.2,rtl_repair.rst
+rtl_repair cluster first run,mxu_cluster,sign-off failed (levels: the tile's run had not ended; record: figures moved),0.031,0.000,0.012,22 gcell edges,0,119860 die,30027,3.2,rtl_repair.rst
+rtl_repair cluster,mxu_cluster,sign-off passed (record renewed),0.031,0.000,0.012,22 gcell edges,0,119860 die,30027,3.2,rtl_repair.rst

@@ -8,19 +8,19 @@ mxu_cluster,bench_int8_macs_per_cycle,64
 mxu_cluster,bench_mbist_cycles,2806
 mxu_cluster,bench_steady_from_ns,3797.3
 mxu_cluster,bench_steady_to_ns,6074.7
-mxu_cluster,cell_area_um2,4193.09
+mxu_cluster,cell_area_um2,4530.81
 mxu_cluster,core_area_um2,119859
 mxu_cluster,die_area_um2,119859
-mxu_cluster,excepted_endpoints,1156
-mxu_cluster,exceptions,28
-mxu_cluster,hold_slack_ns,0.007898
+mxu_cluster,excepted_endpoints,952
+mxu_cluster,exceptions,26
+mxu_cluster,hold_slack_ns,0.011959
 mxu_cluster,max_delays_ns,1.111
 mxu_cluster,period_ns,1.111
-mxu_cluster,power_mw,126.97
-mxu_cluster,setup_slack_ns,0.104642
-mxu_cluster,synth_cells,17226
-mxu_cluster,timed_endpoints,53936
-mxu_cluster,wire_length_um,699761
+mxu_cluster,power_mw,127.991
+mxu_cluster,setup_slack_ns,0.030674
+mxu_cluster,synth_cells,17728
+mxu_cluster,timed_endpoints,54932
+mxu_cluster,wire_length_um,745692
 mxu_tile,bench_cycles,5888
 mxu_tile,bench_fp4_macs_per_cycle,256
 mxu_tile,bench_fp6_macs_per_cycle,160
