@@ -10,36 +10,35 @@ SRAMs and an IEEE 1149.1 TAP.
 
 ![Routed cluster](doc/mxu_cluster_routed.png)
 
-## RTL after release 1.2: not laid out
+## Current design: the mended RTL after release 1.2
 
-Commit `9afb9b6` changes the top's RTL after release 1.2 (the tile's RTL is
-unchanged). The core reset lasts at least four cycles and both streams stay
-closed until it has acted, a waiting MBIST run refuses nothing until the
-cluster is idle, the TAP never shows done with fail flags that a core reset
-has cleared, `apb_prdata` is zero in the APB reset, and scan mode blocks both
-ends of the APB handshake. The unit benches `tests/resets`, `tests/mbistwait`
-and `tests/repair` fail on the release's RTL and pass on this one, and the
-locked cluster bench, mutants and coverage pass on it (sign-off's `bench`,
-`mutants` and `coverage` with `--only`).
+Six faults of release 1.2's top RTL are mended, and the design was laid out once
+more at both levels and signed off (run `rtl_repair`, `runs/rtl_repair.rst`). The
+core reset lasts at least four cycles and both streams stay closed until it has
+acted; a waiting MBIST run refuses nothing until the cluster is idle; the TAP never
+shows done with fail flags that a core reset has cleared; `apb_prdata` is zero in
+the APB reset; scan mode keeps the APB bridge's command and reply registers from
+loading; and the result buffers keep the full rate at passes of exactly `LANES`
+cycles, since their words alternate between the two result SRAMs, a buffer takes
+its next fill while it is still being sent, and the stream can send a beat every
+cycle. Each fault has a unit test that fails on the release's RTL (`7c62f85`) and
+passes on this one with both `LANES` = 4 and 5. The tile's RTL did not change, and
+its layout and views are the release's.
 
-What is open:
+The layout and sign-off figures in this README are of the build at commit `0fb8f29`
+(the RTL of `8c4ead9`, the flow of `5827a7b`), except where a line names release
+1.2. Both levels pass sign-off: `SIGNOFF PASS mxu_tile: 30 passed` and `SIGNOFF PASS
+mxu_cluster: 30 passed` (the cluster's run with `--record`, so its `record` check was
+not applicable), with the own checks and the production tests on the final netlists
+passing. The crossings check passes in the functional, capture and MBIST modes with
+no waiver (it does not search shift).
 
-- This RTL has not been synthesized, laid out or signed off. Every layout,
-  timing, power and sign-off figure below is of release 1.2 (RTL of `dc26852`),
-  and the views in `views/` are that release's.
-- The result rate at passes of exactly `LANES` cycles is not mended: FP8 with
-  K = `LANES` gives 121.8 products a cycle instead of 128 (152.3 instead of 160
-  with five lanes) in the sequencer bench. Both result buffers are single-port
-  SRAMs that are written and read at one word a cycle, so a buffer must pass
-  from its last read to its next write with no idle cycle, and a mend needs a
-  new arrangement of the drain. One trial (reserving behind the read address)
-  halved the rate and was dropped.
-- The capture-mode crossings waiver of the sign-off configuration is unchanged.
-  The RTL now blocks the APB handshake in scan mode, so that a capture loads no
-  word of the other clock, but the crossings check reads the final netlist and
-  was not run in capture on this RTL, so the waiver was not narrowed.
+The scripts and patches of the logic ECO flow (`make eco-tile`, `make eco-cluster`,
+`flow/logic_eco*.tcl`, `rehearsals/`, `signoff/*_eco.toml`, `tests/eco/`) work on the
+released layout of release 1.2 and run at commit `dc26852`; this layout did not
+need them, and they are outside the build and CI.
 
-The picture is the routed cluster of release 1.2 (commit `dc26852`), drawn by
+The picture is the routed cluster of this build, drawn by
 `scripts/layout_picture.tcl`: the four tiles in a 2 x 2 array, the top SRAMs at the two
 ends of the north band, and the links between the bands running north to south on M7
 over the tiles. `doc/mxu_tile_routed.png` shows the routed tile.
@@ -68,7 +67,7 @@ the own checks and the production tests were run directly, as `make signoff` run
 
 `runs/release_1.2.csv` holds the checksums of the GDS, DEF, netlists, views and
 parasitics that the release runs read and wrote; `make release-check` compares a
-rebuild with it. Later commits change only run records and documents.
+rebuild with it. The commits after it mend the RTL (above).
 
 What changed since release 1.1 (figures of runs `release_1.1` and `release_1.2`):
 
@@ -125,27 +124,30 @@ RELEASE_RECORD=runs/release_1.1.csv RELEASE_RUNS="mxu_tile=DIR mxu_cluster=DIR"`
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
-| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `release_1.2` |
-| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `release_1.2` |
-| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `release_1.2` |
-| cluster setup at SS and hold at FF, every mode | slack >= 0 | +104.6 ps, +7.9 ps | `release_1.2` |
-| flat timing across the levels, every mode | slack >= 0 | setup +58.2 ps, hold +3.2 ps | `release_1.2` |
-| slew limit | 320 ps | tile 198.7 ps, cluster 280.6 ps | `release_1.2` |
-| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 36.9 ps | `release_1.2` |
-| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.78%, VSS 0.52%; together 1.20% and 0.94% | `release_1.2` |
-| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `release_1.2` |
-| cluster routing | no overflow, no violation | 1 gcell edge of global overflow (not met), no detailed-routing violation | `release_1.2` |
-| SLVT share | at most 32% of cells | 3.9% of 227,307 cells (tile 4.2%, top 1.9%) | `release_1.2` |
-| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `release_1.2` |
-| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `release_1.2` |
-| scan chains | 16, within 2% of the longest | 2,699 to 2,701 flops (0.07%), shifted on the final netlists, directly and through the TAP | `release_1.2` |
-| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,226 in the top at synthesis; 50,282 and 26,179 routed, spares included | `synthesis`, `release_1.2` |
+| products per cycle at passes of exactly `LANES` cycles, FP8 and INT8 | 128 and 64 (160 with five lanes) | 128.0 and 64.0 (160.0 with five lanes) | `make -C tests/topdata seq-rate` |
+| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `rtl_repair` |
+| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `rtl_repair` |
+| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `rtl_repair` |
+| cluster setup at SS and hold at FF, every mode | slack >= 0 | +30.7 ps (`res_ready` to `u_drain.res_data[111]`), +12.0 ps | `rtl_repair` |
+| flat timing across the levels, every mode | slack >= 0 | setup +30.8 ps, hold +8.9 ps | `rtl_repair` |
+| slew limit | 320 ps | tile 198.7 ps, cluster 285.4 ps | `rtl_repair` |
+| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 33.4 ps | `rtl_repair` |
+| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.85%, VSS 0.47%; together 1.26% and 0.88% | `rtl_repair` |
+| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `rtl_repair` |
+| cluster routing | no overflow, no violation | 22 gcell edges of global overflow (not met), no detailed-routing violation | `rtl_repair` |
+| SLVT share | at most 32% of cells | 4.1% of 231,155 cells (tile 4.2%, top 3.2%) | `rtl_repair` |
+| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `rtl_repair` |
+| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `rtl_repair` |
+| scan chains | 16, within 2% of the longest | 2,707 to 2,709 flops (0.07%), shifted on the final netlists, directly and through the TAP | `rtl_repair` |
+| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,728 in the top at synthesis; 50,282 and 30,027 routed, spares included | `rtl_repair` |
 
-The figures come from the release runs of release 1.2 and the own checks and
-production tests on the same build (run `release_1.2`, `runs/release_1.2.rst`).
-`runs/signoff.csv` holds the recorded figures. The routed cell counts are those of the
-own targets check, which `make cell-classes` now gives too (standard cells, without
-the macros).
+The figures come from the sign-off runs of both levels on the build at commit
+`0fb8f29`, and the own checks and production tests on the same build (run
+`rtl_repair`, `runs/rtl_repair.rst`). `runs/signoff.csv` holds the recorded figures;
+the cluster's were renewed by that run (`--record`), and the tile's are unchanged.
+The routed cell counts are those of the own targets check, which `make cell-classes`
+gives too (standard cells, without the macros). The cluster's power at the workload is
+128.0 mW (126.97 mW in release 1.2).
 
 ## What is closed and what is open
 
@@ -157,14 +159,18 @@ Closed:
   passes in the sign-off command's bench, coverage and mutant checks at both
   levels. The RTL was frozen at commit `2e63a97`; release 1.2 changes it only to take
   the IDCODE's version and manufacturer bits from identification cells (`3a245b9`),
-  with the same value.
+  with the same value. After release 1.2 the top's RTL mends six faults (`9afb9b6`,
+  `b3a9415`, `1278876`, `8c4ead9`), each with a unit test that fails on the release
+  (`runs/rtl_repair.rst`).
 - Constraints for every mode at both levels, synthesis, floorplan, a power grid
   designed from a drop budget (`doc/floorplan.rst`), scan with lockup latches,
   placement with spare cells, clock tree, routing, an ECO stage, fill and GDS at both
   levels.
-- Sign-off: SIGNOFF PASS in the release runs of both levels on the build of release
-  1.2 (the tile's within `make signoff`, the cluster's after its last rebuild), and
-  before it in the release runs of 1.1 and 1.0.
+- Sign-off: SIGNOFF PASS at both levels on the build of the mended RTL (run
+  `rtl_repair`; the cluster's run renewed the record), and before it in the release
+  runs of 1.2, 1.1 and 1.0.
+- Capture-mode crossings: sign-off's crossings check passes in capture as in the
+  functional and MBIST modes (13 of 13), with no waiver; shift is not searched.
 - ECO capability: spare cells at both levels, identification cells for the IDCODE,
   and a logic ECO flow that makes a change in metal alone, rehearsed at both levels;
   the tile's rehearsal passed every sign-off check that it ran (`runs/eco_rehearsal.rst`).
@@ -190,29 +196,35 @@ Open, each with its figure and reason:
   with about 4,800 buffers and 3,600 larger cells). Neither the sign-off command nor a
   check of the project analyses glitch noise on the spans over the tiles or the long
   buses, and sign-off's timing counts no crosstalk. With the router's crosstalk terms
-  (`make crosstalk-timing`), on release 1.2 the worst setup slack at SS falls from +104.6 to -183.6 ps, with 803
-  endpoints below zero and the pass-through bus losing most, and the worst hold slack at
-  FF from +7.7 to -8.1 ps at `u_load.in_data[29]`, 14 endpoints (release 1.1: -164.1
-  and -1.1 ps; release 1.0, with the cures on: -236.4 and +3.3 ps). No limit is set on these estimates.
-- Setup repair in the top: 3,691 cells (4,035 in release 1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
+  (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +32.9
+  to -181.1 ps, with 323 endpoints below zero and the pass-through bus losing most, and
+  the worst hold slack at FF from +11.7 to +2.2 ps (release 1.2: +104.6 to -183.6 ps
+  with 803 endpoints, and +7.7 to -8.1 ps; release 1.1: -164.1 and -1.1 ps; release
+  1.0, with the cures on: -236.4 and +3.3 ps). No limit is set on these estimates.
+- Setup repair in the top: 4,724 cells on this layout (`make cell-classes`; 3,691 in
+  release 1.2, 4,035 in release 1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
   judged at placement and after routing (`runs/cluster_setup_repair.rst`, commits on
   the branch `trials/setup-repair`): keeping none of the timing-driven placement's
   repair buffers cut repair cells at placement by 1,852 but moved the pass-through's
   clock leaves late, added 1,221 hold buffers and ten clock pins over the 60 ps slew
   limit; a strong driver for each load-stream register and packing the pass-through
   flops missed the slew limit. None was taken.
-- Global routing of the cluster's route stage leaves 1 gcell edge (on M5) with more
-  wires than free tracks, as in release 1.1; where it lies on this layout was not
-  traced. The gcell of
+- Global routing of the cluster's route stage leaves 22 gcell edges with more wires
+  than free tracks (15 on M4, 5 on M2, one each on M6 and M7; 1 in release 1.2), and
+  its detailed routing stalled at 73 faults over `u_tile3` before one retry of the
+  nets at the faults cleared them (`runs/rtl_repair.rst`); where the overflow lies
+  was not traced. The gcell of
   releases 1.0 and 1.1 at a tile's clock pin had its cause found, the tree's
   double-spacing rule on the short hop into the pin beside the reset pin, and a fix
   (`3de920b`), but with the fix the ECO stage's detailed routing left 71 violations on
   the release layout, so it was taken back (`runs/cluster_setup_repair.rst`). Detailed
   routing resolves every edge with no violation, and sign-off's routing check passes.
-- Hold repair: 2,392 buffers in the top (2,091 in release 1.1), 987 of them on
-  `pt_in_data` (827), about four a bit. Their registers are clocked 25 ps ahead of the
-  mean at SS; 35 ps broke the port skew bound of 55.55 ps on this release's tree, and
-  the derates on the tree take the rest (`make cell-classes`, run `release_1.2`).
+- Hold repair: 4,413 buffers in the top on this layout (`make cell-classes`, run
+  `rtl_repair`), 2,304 of them on `pt_in_data` to the pass-through, about nine a bit,
+  and 575 on `ld_data` (release 1.2: 2,392 buffers, 827 on `pt_in_data`; release 1.1:
+  2,091). The port registers are clocked 25 ps ahead of the mean at SS, and the clock
+  at them spreads over 55.3 ps (475.0 to 530.3 ps) against the bound of 55.55 ps; why
+  the pass-through's share nearly tripled on this tree was not traced.
 - The top's clock insertion: 503 ps mean at SS on release 1.2; in release 1.1 about
   141 ps of its 508 ps went to match the tiles' own insertion.
 - Cells: 45,246 a tile against about 26,000, and 17,226 in the top against about
@@ -234,6 +246,12 @@ Open, each with its figure and reason:
   metal.
 - Five mutants survive and are argued equivalent, not killed
   (`runs/mutant_survivors.rst`).
+- The mended RTL is not a release: it has no `--release` run, no release record and
+  no hand-off manifest of its own, and `make crosstalk-timing` and `make
+  cell-classes` were not run on its layout.
+- With `LANES` = 5 the TAP's 24 fail flags take only the tiles' flags 0 to 23, so the
+  top SRAMs' four flags cannot be read; the design is built and signed off with four
+  lanes only.
 
 ## Building and testing
 
