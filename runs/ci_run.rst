@@ -119,3 +119,16 @@ placed 190 s, floorplan and scan targets 10 s, early sign-off of both levels 563
 Later commits change the stages after placement (the tile's ECO stage), the sign-off
 configurations' final files, the views and documents, none of which CI runs. The lock
 check could not compare, since the clone had no sibling folder with the locked limits.
+
+Ninth run
+---------
+
+At commit ``87fa93e``, the mended RTL after release 1.2, in a fresh clone with an empty
+HOME, with no other run on the machine: ``6 passed, 0 failed`` in 713 s (11.9
+minutes). The test command set the time, with the new rate, order and APB access
+benches among the unit tests; the layout group ended after 256 s (tile placed 18 s,
+equivalence 10 s, cluster placed 45 s, floorplan and scan targets 4 s, early sign-off
+of both levels 179 s). The layout steps ran two to four times faster than in the
+eighth run; the same layout stages had been built on this machine earlier in the
+day, and whether the router reused them was not checked. The early sign-off's
+exceptions check, which failed CI at ``b3a9415``, passed with 3 of 3 items.
