@@ -469,8 +469,8 @@ broadcast command bus, with a compare stage and sticky fail flag beside each
 SRAM. The sequence is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
 up(r0) over 256 addresses, with all-zero and all-one words. It starts once the
 cluster is idle (no job, no armed descriptor, no result waiting to be sent).
-From the start request until the run ends, START and ``LD_DESC`` writes are
-refused with ``apb_pslverr`` and ``ld_ready`` is low. SRAM contents, buffered
+Which START and ``LD_DESC`` writes are refused while a run waits or runs is
+given once, in the *MXU cluster interface*, section *Where requests meet*. SRAM contents, buffered
 vectors included, are undefined afterwards.
 
 .. list-table:: MBIST fail flags
