@@ -31,7 +31,6 @@ module mxu_apb_bridge (
   logic [31:0] held_wdata;
   logic        take_access;
   logic        respond;
-  logic        reply_load;
 
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -41,13 +40,16 @@ module mxu_apb_bridge (
 
   // pclk side
 
-  // start an access only once the previous acknowledge has been seen low
-  assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync;
-  assign respond = request && acknowledge_sync;
+  // Start an access only once the previous acknowledge has been seen low, and
+  // not in the cycle in which the previous access ends.
+  assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync && !apb_pready;
 
-  // In scan mode the synchronizer outputs come from the chains, so keep the
-  // clk-side reply out of the pclk flops.
-  assign reply_load = respond && !scan_mode;
+  // Answer only outside scan mode. In scan mode the synchronizer outputs come
+  // from the chains, so the clk-side reply stays out of the pclk flops, and
+  // apb_pready, apb_pslverr and apb_prdata wait together. The request stays
+  // up until the answer, so the core side neither drops the access nor takes
+  // it a second time.
+  assign respond = request && acknowledge_sync && !scan_mode;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -55,9 +57,9 @@ module mxu_apb_bridge (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      request <= take_access || (request && !acknowledge_sync);
+      request <= take_access || (request && !respond);
       apb_pready <= respond;
-      apb_pslverr <= reply_load && reply_error;
+      apb_pslverr <= respond && reply_error;
     end
   end
 
@@ -76,19 +78,20 @@ module mxu_apb_bridge (
   // reset as well, because respond still follows the request in the first
   // cycle of that reset.
   always_ff @(posedge pclk) begin
-    apb_prdata <= (reply_load && apb_rst_n) ? reply_rdata : 32'd0;
+    apb_prdata <= (respond && apb_rst_n) ? reply_rdata : 32'd0;
   end
 
-  // hold both handshake levels low in scan mode
+  // Both handshake levels pass in scan mode as well, so that an access caught
+  // by scan mode keeps its place in the handshake: respond and accept hold it.
   sync_2ff u_request_sync (
     .clk(clk),
-    .d  (request && !scan_mode),
+    .d  (request),
     .q  (request_sync)
   );
 
   sync_2ff u_acknowledge_sync (
     .clk(pclk),
-    .d  (acknowledge && !scan_mode),
+    .d  (acknowledge),
     .q  (acknowledge_sync)
   );
 
