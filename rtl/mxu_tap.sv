@@ -1,5 +1,7 @@
 // JTAG test access port
-module mxu_tap (
+module mxu_tap
+  import mxu_pkg::*;
+(
   input  logic        tck,
   input  logic        trst_n,
   input  logic        jtag_tms,
@@ -12,7 +14,7 @@ module mxu_tap (
   input  logic        mbist_done,
   input  logic        mbist_done_live,
   input  logic        mbist_running,
-  input  logic [23:0] mbist_fail
+  input  logic [CLUSTER_SRAMS-1:0] mbist_fail
 );
 
   typedef enum logic [3:0] {
@@ -41,6 +43,10 @@ module mxu_tap (
 
   localparam logic [31:0] IDCODE_VALUE = 32'h14D5_8001;
 
+  // MBIST register: done, running, then one fail flag per SRAM. It fits the
+  // 32-bit shift register for every allowed LANES (at most 30 bits).
+  localparam int MBIST_BITS = CLUSTER_SRAMS + 2;
+
   tap_state_t  state;
   tap_state_t  state_next;
   logic [3:0]  ir_shift;
@@ -53,7 +59,7 @@ module mxu_tap (
   logic        ack_seen;
   logic        start_pending;
   logic        result_valid;
-  logic [25:0] mbist_capture;
+  logic [MBIST_BITS-1:0] mbist_capture;
   logic [31:0] idcode;
 
   // IDCODE with its version and manufacturer bits on cells of their own, so that metal can set them
@@ -96,19 +102,28 @@ module mxu_tap (
     end
   end
 
-  // capture, shift and update the instruction
+  // capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'd0;
-      instruction <= IR_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {jtag_tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
+        CAPTURE_IR: ir_shift <= IR_CAPTURE;
+        SHIFT_IR:   ir_shift <= {jtag_tdi, ir_shift[3:1]};
+        default:    ;
       endcase
+    end
+  end
+
+  // IEEE 1149.1 latches the instruction on the falling edge of tck in
+  // Update-IR, and sets IDCODE on the falling edge in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -141,7 +156,8 @@ module mxu_tap (
   // under the synchronized done. A core reset clears done and, a clk cycle
   // or more later, the flags, before the synchronizer can follow, so done is
   // also sampled live and reads 1 only while both are high.
-  assign mbist_capture = {result_valid ? mbist_fail : 24'd0, running_sync, result_valid && mbist_done_live};
+  assign mbist_capture = {result_valid ? mbist_fail : {CLUSTER_SRAMS{1'b0}}, running_sync,
+                          result_valid && mbist_done_live};
 
   // shift every data register through one register, cut to its length
   always_ff @(posedge tck or negedge trst_n) begin
@@ -151,28 +167,36 @@ module mxu_tap (
       case (instruction)
         IR_IDCODE:    dr_shift <= idcode;
         IR_TESTSETUP: dr_shift <= {31'd0, scan_mode};
-        IR_MBIST:     dr_shift <= {6'd0, mbist_capture};
+        IR_MBIST:     dr_shift <= {{(32 - MBIST_BITS){1'b0}}, mbist_capture};
         default:      dr_shift <= 32'd0;
       endcase
     end else if (state == SHIFT_DR) begin
       case (instruction)
         IR_IDCODE:    dr_shift <= {jtag_tdi, dr_shift[31:1]};
         IR_TESTSETUP: dr_shift[7:0] <= {jtag_tdi, dr_shift[7:1]};
-        IR_MBIST:     dr_shift[25:0] <= {jtag_tdi, dr_shift[25:1]};
+        IR_MBIST:     dr_shift[MBIST_BITS-1:0] <= {jtag_tdi, dr_shift[MBIST_BITS-1:1]};
         default:      dr_shift[0] <= jtag_tdi;
       endcase
     end
   end
 
-  // update TESTSETUP and the MBIST start level
+  // The acknowledge as seen on the previous rising edge
   always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= start_ack_sync;
+    end
+  end
+
+  // Update TESTSETUP and the MBIST start level on the falling edge of tck in
+  // Update-DR, as IEEE 1149.1 updates a data register's parallel output.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       scan_mode <= 1'b0;
       mbist_start_req <= 1'b0;
       start_pending <= 1'b0;
-      ack_seen <= 1'b0;
     end else begin
-      ack_seen <= start_ack_sync;
       if (state == TEST_LOGIC_RESET) begin
         scan_mode <= 1'b0;
         mbist_start_req <= 1'b0;

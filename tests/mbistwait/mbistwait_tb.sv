@@ -11,7 +11,9 @@ module mbistwait_tb;
   localparam logic [11:0] REG_JOB_V = 12'h018;
   localparam logic [11:0] REG_LD_DESC = 12'h020;
   localparam logic [3:0] IR_MBIST = 4'b0011;
-  localparam int FAULT_FLAG = (LANES == 4) ? 22 : 0;
+  // MBIST register: done, running, then one fail flag per SRAM; result SRAM 0 has the flag after the top activation buffers
+  localparam int MBIST_BITS = CLUSTER_SRAMS + 2;
+  localparam int FAULT_FLAG = 4 * TILE_SRAMS + 2;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -180,30 +182,30 @@ module mbistwait_tb;
     write_expect(REG_JOB_V, vectors, "JOB_V");
   endtask
 
-  task automatic mbist_dr(input logic start, output logic [25:0] captured);
+  task automatic mbist_dr(input logic start, output logic [MBIST_BITS-1:0] captured);
     logic [63:0] value;
-    shift_dr(26, {63'd0, start}, value);
-    captured = value[25:0];
+    shift_dr(MBIST_BITS, {63'd0, start}, value);
+    captured = value[MBIST_BITS-1:0];
   endtask
 
   // raise the start bit from 0
   task automatic mbist_request();
-    logic [25:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     mbist_dr(1'b0, captured);
     mbist_dr(1'b1, captured);
   endtask
 
   // poll with start 0 until done, within the cycle budget
-  task automatic mbist_wait_done(input int budget, input logic [23:0] flags, input string what);
-    logic [25:0] captured;
+  task automatic mbist_wait_done(input int budget, input logic [CLUSTER_SRAMS-1:0] flags, input string what);
+    logic [MBIST_BITS-1:0] captured;
     longint limit = cycle + budget;
     do begin
       mbist_dr(1'b0, captured);
     end while (captured[0] !== 1'b1 && cycle < limit);
     if (captured[0] !== 1'b1) begin
       fail($sformatf("%s: done not captured in %0d cycles (running %b, ld_ready %b)", what, budget, captured[1], ld_ready));
-    end else if (captured[25:2] !== flags) begin
-      fail($sformatf("%s: fail flags 0x%06h, expected 0x%06h", what, captured[25:2], flags));
+    end else if (captured[MBIST_BITS-1:2] !== flags) begin
+      fail($sformatf("%s: fail flags 0x%07h, expected 0x%07h", what, captured[MBIST_BITS-1:2], flags));
     end else begin
       $display("mbistwait: %s: done captured at cycle %0d", what, cycle);
     end
@@ -239,7 +241,7 @@ module mbistwait_tb;
     mbist_request();
     repeat (3000) @(posedge clk);
     send_beats(2, 4000, "case A weights");
-    mbist_wait_done(60000, 24'd0, "case A");
+    mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, "case A");
     if (beats_while_running != 0) begin
       fail($sformatf("case A: %0d beats taken while MBIST ran", beats_while_running));
     end
@@ -255,7 +257,7 @@ module mbistwait_tb;
     mbist_request();
     repeat (500) @(posedge clk);
     load_vector("case B vector 2");
-    mbist_wait_done(60000, 24'd0, "case B");
+    mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, "case B");
     if (last_beats != last_before + 1) begin
       fail($sformatf("case B: %0d job ends on the result stream, expected 1", last_beats - last_before));
     end
@@ -275,7 +277,7 @@ module mbistwait_tb;
     send_beats(2, 4000, "case C vector 3 data");
     write_retry(REG_LD_DESC, 32'h0000_0003, "case C vector 3 scale LD_DESC");
     send_beats(1, 4000, "case C vector 3 scales");
-    mbist_wait_done(60000, 24'd0, "case C");
+    mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, "case C");
     if (last_beats != last_before + 1) begin
       fail($sformatf("case C: %0d job ends on the result stream, expected 1", last_beats - last_before));
     end
@@ -283,16 +285,16 @@ module mbistwait_tb;
 
   // clk cycles from the update edge of the start bit to the first refusing cycle
   task automatic measure_hold(input real offset_ns);
-    logic [25:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     longint update_cycle;
     mbist_dr(1'b0, captured);
     #(offset_ns);
     move(1'b1);
     move(1'b0);
     move(1'b0);
-    for (int index = 0; index < 26; index++) begin
+    for (int index = 0; index < MBIST_BITS; index++) begin
       logic unused;
-      step(index == 25, index == 0, unused);
+      step(index == MBIST_BITS - 1, index == 0, unused);
     end
     @(negedge tck);
     jtag_tms = 1'b1;
@@ -309,12 +311,12 @@ module mbistwait_tb;
                  cycle - update_cycle, offset_ns);
       end
     join
-    mbist_wait_done(60000, 24'd0, "idle start");
+    mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, "idle start");
   endtask
 
   // Fault 5: a core reset placed at every phase before a capture of a failed run
   task automatic case_reset_capture();
-    logic [25:0] captured;
+    logic [MBIST_BITS-1:0] captured;
     int with_done = 0;
     int without_done = 0;
     $display("mbistwait: reset sweep, stuck cell behind flag %0d", FAULT_FLAG);
@@ -322,7 +324,7 @@ module mbistwait_tb;
       real lead_ns;
       lead_ns = 2.0 + step_index * 2.13;
       mbist_request();
-      mbist_wait_done(60000, 24'd1 << FAULT_FLAG, $sformatf("failed run %0d", step_index));
+      mbist_wait_done(60000, {{(CLUSTER_SRAMS-1){1'b0}}, 1'b1} << FAULT_FLAG, $sformatf("failed run %0d", step_index));
       // From Run-Test/Idle the capture edge is the third rising edge.
       @(posedge tck);
       fork
@@ -338,8 +340,8 @@ module mbistwait_tb;
       join
       if (captured[0] === 1'b1) begin
         with_done++;
-        if (captured[25:2] !== (24'd1 << FAULT_FLAG)) begin
-          fail($sformatf("reset %0.2f ns before the capture: done 1 with fail flags 0x%06h", lead_ns, captured[25:2]));
+        if (captured[MBIST_BITS-1:2] !== ({{(CLUSTER_SRAMS-1){1'b0}}, 1'b1} << FAULT_FLAG)) begin
+          fail($sformatf("reset %0.2f ns before the capture: done 1 with fail flags 0x%07h", lead_ns, captured[MBIST_BITS-1:2]));
         end
       end else begin
         without_done++;
@@ -393,15 +395,9 @@ module mbistwait_tb;
   // plant the stuck cell for the reset sweep
   initial begin
     if ($test$plusargs("stuck")) begin
-      if (LANES == 4) begin
-        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
-        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
-        u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
-      end else begin
-        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_mask = 64'd1 << 9;
-        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_address = 8'd77;
-        u_dut.u_tile0.g_lane[0].u_weight_bank.u_mem.stuck_value = 1'b1;
-      end
+      u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
+      u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
+      u_dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
     end
   end
 

@@ -10,6 +10,10 @@ module repair_tb
   localparam real PCLK_PERIOD = 10.0;
   localparam real TCK_PERIOD = 20.0;
 
+  // MBIST register: done, running, then one fail flag per SRAM; result SRAM 0 has the flag after the top activation buffers
+  localparam int MBIST_BITS = CLUSTER_SRAMS + 2;
+  localparam int RESULT0_FLAG = 4 * TILE_SRAMS + 2;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -251,13 +255,13 @@ module repair_tb
     apb_write(ADDR_LD_DESC, {7'd0, 9'd2, 8'd0, 8'd0});
     jtag_reset();
     jtag_ir(4'b0011);
-    jtag_dr(26, 32'd1, captured);
+    jtag_dr(MBIST_BITS, 32'd1, captured);
     repeat (3000) @(posedge clk);
     load_beat({4{64'h0202_0202_0202_0202}}, 1'b0);
     load_beat({4{64'h0303_0303_0303_0303}}, 1'b1);
     for (int poll = 0; poll < 100 && !done; poll++) begin
       repeat (1000) @(posedge clk);
-      jtag_dr(26, 32'd1, captured);
+      jtag_dr(MBIST_BITS, 32'd1, captured);
       done = captured[0];
     end
     if (!done) begin
@@ -273,8 +277,8 @@ module repair_tb
     job_registers(0, 8, 8, 2);
     load_vector(8);
     apb_write(ADDR_CTRL, 32'd1);
-    jtag_dr(26, 32'd0, captured);
-    jtag_dr(26, 32'd1, captured);
+    jtag_dr(MBIST_BITS, 32'd0, captured);
+    jtag_dr(MBIST_BITS, 32'd1, captured);
     repeat (200) @(posedge clk);
     load_vector(8);
     wait_idle(400, idle);
@@ -283,7 +287,7 @@ module repair_tb
     end
     for (int poll = 0; poll < 100 && !done; poll++) begin
       repeat (1000) @(posedge clk);
-      jtag_dr(26, 32'd1, captured);
+      jtag_dr(MBIST_BITS, 32'd1, captured);
       done = captured[0];
     end
     if (!done) begin
@@ -294,20 +298,21 @@ module repair_tb
   // Case 5: a core reset after a failed run, captured at once
   task automatic case_done_after_reset(input real lead);
     logic [31:0] captured;
-    logic [23:0] flags;
+    logic [CLUSTER_SRAMS-1:0] flags;
     bit done = 1'b0;
     jtag_reset();
     jtag_ir(4'b0011);
-    jtag_dr(26, 32'd0, captured);
-    jtag_dr(26, 32'd1, captured);
+    jtag_dr(MBIST_BITS, 32'd0, captured);
+    jtag_dr(MBIST_BITS, 32'd1, captured);
     for (int poll = 0; poll < 100 && !done; poll++) begin
       repeat (1000) @(posedge clk);
-      jtag_dr(26, 32'd1, captured);
+      jtag_dr(MBIST_BITS, 32'd1, captured);
       done = captured[0];
     end
-    flags = captured[25:2];
-    if (!done || flags == 24'd0) begin
-      fail($sformatf("MBIST with a stuck cell: done %b flags %06h", done, flags));
+    flags = captured[MBIST_BITS-1:2];
+    if (!done || flags != ({{(CLUSTER_SRAMS-1){1'b0}}, 1'b1} << RESULT0_FLAG)) begin
+      fail($sformatf("MBIST with a stuck cell in result SRAM 0: done %b flags %07h, expected flag %0d alone",
+                     done, flags, RESULT0_FLAG));
       return;
     end
     // from Run-Test/Idle to Select-DR, then the reset just ahead of the capture edge
@@ -323,10 +328,10 @@ module repair_tb
       end
     join_none
     @(posedge tck);
-    jtag_dr_from_capture(26, 32'd1, captured);
-    if (captured[0] && captured[25:2] != flags) begin
-      fail($sformatf("capture %0.1f ns after rst_n fell: done 1 with flags %06h, the run gave %06h",
-                     TCK_PERIOD / 2 - lead, captured[25:2], flags));
+    jtag_dr_from_capture(MBIST_BITS, 32'd1, captured);
+    if (captured[0] && captured[MBIST_BITS-1:2] != flags) begin
+      fail($sformatf("capture %0.1f ns after rst_n fell: done 1 with flags %07h, the run gave %07h",
+                     TCK_PERIOD / 2 - lead, captured[MBIST_BITS-1:2], flags));
     end
     repeat (100) @(posedge clk);
   endtask
@@ -389,16 +394,9 @@ module repair_tb
 
     if (only == "" || only == "done") begin
       $display("repair: core reset after a failed run");
-      // the TAP's 24 flags reach the top SRAMs only with four lanes, so other lane counts use tile 3's last bank
-      if (LANES == 4) begin
-        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
-        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
-        dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
-      end else begin
-        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_mask = 64'd1 << 9;
-        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_address = 8'd77;
-        dut.u_tile3.g_lane[LANES-1].u_weight_bank.u_mem.stuck_value = 1'b1;
-      end
+      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_mask = 64'd1 << 9;
+      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_address = 8'd77;
+      dut.u_drain.g_buffer[0].u_sram.u_mem.stuck_value = 1'b1;
       for (int step = 0; step < 8; step++) begin
         case_done_after_reset(1.0 + 2.0 * step);
       end

@@ -1,4 +1,5 @@
 +incdir+tests/topctl
+rtl/mxu_pkg.sv
 rtl/sync_2ff.sv
 rtl/mxu_id_cell.sv
 rtl/mxu_tap.sv
