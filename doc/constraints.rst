@@ -54,7 +54,9 @@ Modes
 ``pclk`` runs at 10 ns and ``tck`` at 40 ns in every mode. At the tile, ``scan_en``
 and ``scan_mode`` are ports. At the cluster, ``scan_mode`` is the TESTSETUP bit of
 the TAP, so the case analysis sits on the inverted output (``QN``) of that flop
-with the inverted value.
+with the inverted value. The APB bridge takes ``scan_mode`` into ``pclk`` and
+``clk`` through two-flop synchronizers that stay off the chains, so they hold
+``scan_mode`` in shift and capture, and each mode sets their ``QN`` outputs as well.
 
 The layout mode is the one that placement and repair read. It leaves the test pins
 free, so that shift and capture paths are repaired at the core period together with
@@ -168,7 +170,8 @@ files. The table lists them all.
    * - exception
      - modes
      - reason
-   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+   * - ``set_case_analysis`` on ``scan_en``, ``scan_mode`` and the APB bridge's
+       ``scan_mode`` synchronizers
      - sign-off modes
      - selects the mode
    * - ``set_max_delay 1111 -ignore_clock_latency`` and ``set_false_path -hold``

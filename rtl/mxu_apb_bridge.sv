@@ -31,12 +31,30 @@ module mxu_apb_bridge (
   logic [31:0] held_wdata;
   logic        take_access;
   logic        respond;
+  logic        scan_pclk;
+  logic        scan_clk;
 
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        accept;
   logic [31:0] reply_rdata;
   logic        reply_error;
+
+  // Bring scan_mode into each clock before it gates the handshake, so that
+  // every flop on one side sees the same value. The four flops stay off the
+  // chains, so they hold scan_mode through shift and capture, where the test
+  // modes' constraints set their outputs.
+  sync_2ff u_scan_pclk_sync (
+    .clk(pclk),
+    .d  (scan_mode),
+    .q  (scan_pclk)
+  );
+
+  sync_2ff u_scan_clk_sync (
+    .clk(clk),
+    .d  (scan_mode),
+    .q  (scan_clk)
+  );
 
   // pclk side
 
@@ -49,7 +67,7 @@ module mxu_apb_bridge (
   // apb_pready, apb_pslverr and apb_prdata wait together. The request stays
   // up until the answer, so the core side neither drops the access nor takes
   // it a second time.
-  assign respond = request && acknowledge_sync && !scan_mode;
+  assign respond = request && acknowledge_sync && !scan_pclk;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
@@ -100,7 +118,7 @@ module mxu_apb_bridge (
   // Take a request only with the acknowledge low, no core reset pending and
   // scan mode off. The last keeps the pclk-side access out of the clk flops
   // in scan capture, where request_sync is loaded by the chains.
-  assign accept = request_sync && !acknowledge && !command_valid && !reset_pending && !scan_mode;
+  assign accept = request_sync && !acknowledge && !command_valid && !reset_pending && !scan_clk;
   assign bridge_busy = command_valid || acknowledge;
 
   // Leave the acknowledge without a reset. The core reset asserts only while
