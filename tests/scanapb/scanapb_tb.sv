@@ -179,6 +179,13 @@ module scanapb_tb;
     end
   end
 
+  // count the pclk edges that have seen scan_mode set
+  int scan_edges = 0;
+
+  always @(posedge pclk) begin
+    scan_edges <= dut.scan_mode === 1'b1 ? scan_edges + 1 : 0;
+  end
+
   // JTAG, TMS and TDI on the falling edge
   task automatic jtag_step(input bit tms, input bit tdi);
     @(negedge tck);
@@ -240,11 +247,14 @@ module scanapb_tb;
 
   // One access, inputs changed on the falling pclk edge. scan_mode is judged
   // at the edge that loaded apb_pready, one before the edge that samples it.
-  // An answer loaded just before scan_mode rises still ends in the next cycle,
-  // so such an access counts as ended before scan_mode and is noted apart.
+  // The bridge takes scan_mode through a two-flop synchronizer, so it may
+  // still answer on the first two pclk edges that see scan_mode set, and not
+  // later. Such an access, or one whose answer was loaded just before
+  // scan_mode rose, counts as ended before scan_mode and is noted apart.
   task automatic apb_access(input bit write, input realtime pass_start);
     int cycles = 0;
     logic scan_at_answer;
+    int edges_at_answer;
     realtime answer_time;
     bit scan_at_end;
 
@@ -259,6 +269,7 @@ module scanapb_tb;
     apb_pwdata = write ? WRITE_VALUE : 32'd0;
     @(posedge pclk);
     scan_at_answer = dut.scan_mode;
+    edges_at_answer = scan_edges;
     answer_time = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
@@ -270,6 +281,7 @@ module scanapb_tb;
         break;
       end
       scan_at_answer = dut.scan_mode;
+      edges_at_answer = scan_edges;
       answer_time = $realtime;
     end
     scan_at_end = dut.scan_mode;
@@ -277,8 +289,12 @@ module scanapb_tb;
     // check the answer
     if (apb_pready !== 1'b1) begin
       fail($sformatf("not ended after %0d pclk cycles", ACCESS_LIMIT));
-    end else if (scan_at_answer !== 1'b0) begin
-      fail($sformatf("answered with scan_mode set: apb_pslverr %b, apb_prdata 0x%08h", apb_pslverr, apb_prdata));
+    end else if (scan_at_answer !== 1'b0 && edges_at_answer >= 2) begin
+      fail($sformatf("answered on pclk edge %0d with scan_mode set: apb_pslverr %b, apb_prdata 0x%08h",
+                     edges_at_answer + 1, apb_pslverr, apb_prdata));
+    end else if (scan_at_answer === 1'b1) begin
+      ended_before++;
+      answered_at_entry++;
     end else if (scan_set_time > pass_start && scan_set_time < answer_time) begin
       waited++;
       held += commands != 0 && command_time < scan_set_time;
@@ -380,7 +396,7 @@ module scanapb_tb;
       end
     end
 
-    $display("scanapb: %0d accesses, %0d ended before scan_mode (%0d answered in the pclk cycle that set it), %0d waited up to %0d pclk cycles (%0d performed before it was set), %0d failed",
+    $display("scanapb: %0d accesses, %0d ended before scan_mode (%0d of them answered after it was set, before the bridge acted on it), %0d waited up to %0d pclk cycles (%0d performed before it was set), %0d failed",
              accesses, ended_before, answered_at_entry, waited, longest_wait, held, failed);
     if (errors != 0) begin
       $display("scanapb: FAIL, LANES %0d, %0d errors in %0d accesses", LANES, errors, failed);
