@@ -2,6 +2,7 @@
 module tap_tb;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h14D5_8001;
+  localparam real TCK_HALF = 20.0;
 
   logic        tck = 1'b0;
   logic        trst_n = 1'b0;
@@ -34,7 +35,7 @@ module tap_tb;
     .mbist_fail     (mbist_fail)
   );
 
-  always #20 tck = !tck;
+  always #(TCK_HALF) tck = !tck;
   always #0.5555 clk = !clk;
 
   // stand-in for the controller in the clk domain
@@ -70,6 +71,16 @@ module tap_tb;
   always @(jtag_tdo) begin
     if (trst_n && $realtime != fall_time) begin
       $display("ERROR TDO changed at %0t, not on a falling edge", $realtime);
+      errors++;
+    end
+  end
+
+  // The instruction, scan_mode and the MBIST start level may change only on a
+  // falling edge of tck or at trst_n.
+  always @(dut.instruction or scan_mode or mbist_start_req) begin
+    if (trst_n && $realtime != fall_time) begin
+      $display("ERROR update at %0.1f ns, not on a falling edge: instruction %b, scan_mode %b, start %b",
+               $realtime, dut.instruction, scan_mode, mbist_start_req);
       errors++;
     end
   end
@@ -111,6 +122,60 @@ module tap_tb;
     logic [63:0] wide;
     shift_dr(26, {63'd0, start}, wide);
     captured = wide[25:0];
+  endtask
+
+  // from Run-Test/Idle, shift the IR and stop in Update-IR
+  task automatic enter_update_ir(input logic [3:0] value);
+    logic unused;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      step(bit_index == 3, value[bit_index], unused);
+    end
+    move(1'b1);
+  endtask
+
+  // from Run-Test/Idle, shift a DR and stop in Update-DR
+  task automatic enter_update_dr(input int length, input logic [63:0] value);
+    logic unused;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      step(bit_index == length - 1, value[bit_index], unused);
+    end
+    move(1'b1);
+  endtask
+
+  // Called on the rising edge that enters Update-IR, Update-DR or
+  // Test-Logic-Reset. The old values must hold until the falling edge, and the
+  // new ones must be there from that edge until the rising edge that leaves
+  // the state for Run-Test/Idle.
+  task automatic check_update(input string where, input logic [5:0] old_value, input logic [5:0] new_value);
+    logic [5:0] seen;
+    #(TCK_HALF - 1.0);
+    seen = {dut.instruction, scan_mode, mbist_start_req};
+    if (seen !== old_value) begin
+      $display("ERROR %s: instruction, scan_mode, start %b before the falling edge, expected %b", where, seen, old_value);
+      errors++;
+    end
+    @(negedge tck);
+    #1;
+    jtag_tms = 1'b0;
+    seen = {dut.instruction, scan_mode, mbist_start_req};
+    if (seen !== new_value) begin
+      $display("ERROR %s: instruction, scan_mode, start %b after the falling edge, expected %b", where, seen, new_value);
+      errors++;
+    end
+    #(TCK_HALF - 2.0);
+    seen = {dut.instruction, scan_mode, mbist_start_req};
+    if (seen !== new_value) begin
+      $display("ERROR %s: instruction, scan_mode, start %b before the rising edge that leaves, expected %b", where, seen, new_value);
+      errors++;
+    end
+    @(posedge tck);
   endtask
 
   initial begin
@@ -253,6 +318,31 @@ module tap_tb;
       errors++;
     end
     check_idcode("at the end");
+
+    $display("tap: instruction, TESTSETUP and MBIST start update on the falling edge of tck");
+    enter_update_ir(4'b0010);
+    check_update("Update-IR to TESTSETUP", {4'b0001, 1'b0, 1'b0}, {4'b0010, 1'b0, 1'b0});
+    enter_update_dr(8, 64'h01);
+    check_update("Update-DR setting scan_mode", {4'b0010, 1'b0, 1'b0}, {4'b0010, 1'b1, 1'b0});
+    enter_update_dr(8, 64'h00);
+    check_update("Update-DR clearing scan_mode", {4'b0010, 1'b1, 1'b0}, {4'b0010, 1'b0, 1'b0});
+    enter_update_dr(8, 64'h01);
+    check_update("Update-DR setting scan_mode again", {4'b0010, 1'b0, 1'b0}, {4'b0010, 1'b1, 1'b0});
+    enter_update_ir(4'b0011);
+    check_update("Update-IR to MBIST", {4'b0010, 1'b1, 1'b0}, {4'b0011, 1'b1, 1'b0});
+    enter_update_dr(26, 64'h1);
+    check_update("Update-DR raising the MBIST start", {4'b0011, 1'b1, 1'b0}, {4'b0011, 1'b1, 1'b1});
+    enter_update_dr(26, 64'h0);
+    check_update("Update-DR dropping the MBIST start", {4'b0011, 1'b1, 1'b1}, {4'b0011, 1'b1, 1'b0});
+    enter_update_dr(26, 64'h1);
+    check_update("Update-DR raising the MBIST start again", {4'b0011, 1'b1, 1'b0}, {4'b0011, 1'b1, 1'b1});
+
+    // Select-DR, Select-IR, then Test-Logic-Reset
+    move(1'b1);
+    move(1'b1);
+    move(1'b1);
+    check_update("Test-Logic-Reset", {4'b0011, 1'b1, 1'b1}, {4'b0001, 1'b0, 1'b0});
+    check_idcode("after the update edge checks");
 
     if (errors != 0) begin
       $fatal(1, "tap: FAIL, %0d errors", errors);
