@@ -10,9 +10,9 @@ MODELS = $(ROOT)/tests/tile/icg_model.sv $(ROOT)/tests/topctl/fakeram_model.sv
 SOURCES = +incdir+$(ROOT)/tests/topctl $(DESIGN) $(MODELS) $(HERE)/mbistwait_tb.sv
 SOURCES_5 = $(subst $(ROOT)/rtl/mxu_pkg.sv,$(OUT)/mxu_pkg_lanes5.sv,$(SOURCES))
 
-.PHONY: test wait reset wait-5 reset-5 selftest check-simulator
+.PHONY: test wait reset edge wait-5 reset-5 edge-5 selftest check-simulator
 
-test: wait reset wait-5 reset-5
+test: wait reset edge wait-5 reset-5 edge-5
 
 # requests that meet an armed descriptor, a waiting job and full buffers
 wait: check-simulator
@@ -22,11 +22,18 @@ wait: check-simulator
 reset: check-simulator
 	$(call simulate,mbistwait_tb,$(SOURCES),+case=reset +stuck)
 
+# START written at every clk cycle around the update of the start bit
+edge: check-simulator
+	$(call simulate,mbistwait_tb,$(SOURCES),+case=edge)
+
 wait-5: check-simulator $(OUT)/mxu_pkg_lanes5.sv
 	$(call simulate,mbistwait_tb,$(SOURCES_5),+case=wait)
 
 reset-5: check-simulator $(OUT)/mxu_pkg_lanes5.sv
 	$(call simulate,mbistwait_tb,$(SOURCES_5),+case=reset +stuck)
+
+edge-5: check-simulator $(OUT)/mxu_pkg_lanes5.sv
+	$(call simulate,mbistwait_tb,$(SOURCES_5),+case=edge)
 
 # the same package with five lanes
 $(OUT)/mxu_pkg_lanes5.sv: $(ROOT)/rtl/mxu_pkg.sv

@@ -4,6 +4,8 @@ module mbistwait_tb;
   import mxu_pkg::*;
 
   localparam real CLK_PERIOD = 1.111;
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real TCK_PERIOD = 40.0;
   localparam logic [11:0] REG_CTRL = 12'h004;
   localparam logic [11:0] REG_JOB_FMT = 12'h00C;
   localparam logic [11:0] REG_JOB_K = 12'h010;
@@ -14,6 +16,10 @@ module mbistwait_tb;
   // MBIST register: done, running, then one fail flag per SRAM; result SRAM 0 has the flag after the top activation buffers
   localparam int MBIST_BITS = CLUSTER_SRAMS + 2;
   localparam int FAULT_FLAG = 4 * TILE_SRAMS + 2;
+  // First clk cycle, counted from the falling tck edge in Update-DR, in which
+  // START and LD_DESC are refused with the cluster idle: two synchronizer
+  // edges, the edge that takes the request, then eight idle cycles.
+  localparam int HOLD_CYCLES = 2 + 1 + 8;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -49,6 +55,14 @@ module mbistwait_tb;
   int           beats_taken = 0;
   int           last_beats = 0;
   int           beats_while_running = 0;
+
+  real          tck_stretch = 0.0;
+  realtime      clk_rise_time = 0.0;
+  realtime      clk_period = CLK_PERIOD;
+  realtime      pclk_rise_time = 0.0;
+  longint       update_fall_cycle = 0;
+  longint       start_command_cycle = 0;
+  bit           start_command_seen = 1'b0;
 
   mxu_cluster u_dut (
     .clk        (clk),
@@ -86,8 +100,39 @@ module mbistwait_tb;
   );
 
   always #(CLK_PERIOD / 2) clk = !clk;
-  always #5 pclk = !pclk;
-  always #20 tck = !tck;
+  always #(PCLK_PERIOD / 2) pclk = !pclk;
+
+  // Hold tck low for tck_stretch more, once, to move the TAP against clk and
+  // pclk. IEEE 1149.1 lets tck stop low in any state.
+  always begin
+    #(TCK_PERIOD / 2) tck = 1'b1;
+    #(TCK_PERIOD / 2) tck = 1'b0;
+    if (tck_stretch > 0.0) begin
+      #(tck_stretch);
+      tck_stretch = 0.0;
+    end
+  end
+
+  // track the clock edges for placing the update edge
+  always @(posedge clk) begin
+    if (clk_rise_time > 0.0) begin
+      clk_period = $realtime - clk_rise_time;
+    end
+    clk_rise_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
+  // note the cycle in which the core performs a START
+  always @(posedge clk) begin
+    if (u_dut.u_regs.u_bridge.command_valid && u_dut.u_regs.u_bridge.command_write &&
+        u_dut.u_regs.u_bridge.command_addr == REG_CTRL && u_dut.u_regs.u_bridge.command_wdata[0]) begin
+      start_command_cycle = cycle;
+      start_command_seen = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -283,35 +328,184 @@ module mbistwait_tb;
     end
   endtask
 
-  // clk cycles from the update edge of the start bit to the first refusing cycle
-  task automatic measure_hold(input real offset_ns);
-    logic [MBIST_BITS-1:0] captured;
-    longint update_cycle;
-    mbist_dr(1'b0, captured);
-    #(offset_ns);
+  // find the rising clk edge that starts the cycle holding a time
+  function automatic realtime clk_cycle_start(input realtime at);
+    return clk_rise_time + $floor((at - clk_rise_time) / clk_period) * clk_period;
+  endfunction
+
+  // predict the falling edge in Update-DR of a start-bit scan begun on this rising tck edge
+  function automatic realtime update_fall_earliest();
+    return $realtime + TCK_PERIOD / 2 + TCK_PERIOD * (MBIST_BITS + 4);
+  endfunction
+
+  // Shift the start bit as 1, with tck held low before the scan so that the
+  // falling edge in Update-DR comes at fall_at. Begin on a rising tck edge.
+  task automatic scan_start_bit(input realtime fall_at);
+    logic unused;
+    realtime fall_time;
+    if (fall_at < update_fall_earliest()) begin
+      fail($sformatf("update edge planned at %0.3f ns, before the scan can reach it", fall_at));
+    end
+    tck_stretch = fall_at - update_fall_earliest();
     move(1'b1);
     move(1'b0);
     move(1'b0);
     for (int index = 0; index < MBIST_BITS; index++) begin
-      logic unused;
       step(index == MBIST_BITS - 1, index == 0, unused);
     end
+    move(1'b1);
     @(negedge tck);
-    jtag_tms = 1'b1;
+    update_fall_cycle = cycle;
+    fall_time = $realtime;
+    jtag_tms = 1'b0;
+    if (fall_time - fall_at > 0.002 || fall_at - fall_time > 0.002) begin
+      fail($sformatf("update edge at %0.3f ns, planned at %0.3f ns", fall_time, fall_at));
+    end
     @(posedge tck);
-    update_cycle = cycle;
+  endtask
+
+  // write over APB with the setup phase ending on the pclk rising edge at setup_end
+  task automatic apb_write_at(input realtime setup_end, input logic [11:0] addr, input logic [31:0] data,
+                              output bit error, output longint setup_cycle);
+    #(setup_end - PCLK_PERIOD / 2 - $realtime);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    @(posedge pclk);
+    setup_cycle = cycle;
+    if ($realtime - setup_end > 0.002 || setup_end - $realtime > 0.002) begin
+      fail($sformatf("setup phase ended at %0.3f ns, planned at %0.3f ns", $realtime, setup_end));
+    end
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    do @(posedge pclk); while (apb_pready !== 1'b1);
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // count clk cycles from the falling tck edge in Update-DR to the first refusing cycle
+  task automatic measure_hold(input real phase);
+    logic [MBIST_BITS-1:0] captured;
+    realtime fall_at;
+    longint hold;
+    mbist_dr(1'b0, captured);
+    @(posedge tck);
+    fall_at = clk_cycle_start(update_fall_earliest()) + (1.0 + phase) * clk_period;
     fork
       begin
-        move(1'b0);
+        scan_start_bit(fall_at);
       end
       begin
         wait (u_dut.mbist_busy === 1'b1);
         @(negedge clk);
-        $display("mbistwait: refusals hold from clk cycle %0d after the update edge (tck offset %0.2f ns)",
-                 cycle - update_cycle, offset_ns);
+        hold = cycle - update_fall_cycle;
       end
     join
+    $display("mbistwait: refusals hold from clk cycle %0d after the falling tck edge in Update-DR (edge %0.2f into a clk cycle)",
+             hold, phase);
+    if (hold != HOLD_CYCLES) begin
+      fail($sformatf("refusals hold from clk cycle %0d after the falling tck edge in Update-DR, expected %0d",
+                     hold, HOLD_CYCLES));
+    end
     mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, "idle start");
+  endtask
+
+  // load every lane's weights and scales, buffer one vector and set the job
+  task automatic prepare_idle_job();
+    for (int tile = 0; tile < 4; tile++) begin
+      // A weight beat carries one word for each of four lanes, so a fifth lane takes a descriptor of its own.
+      for (int lane = 0; lane < LANES; lane += 4) begin
+        write_expect(REG_LD_DESC, 32'h003F_0000 | (tile << 2) | (lane << 4), "weight LD_DESC");
+        send_beats(64, 2000, "weights");
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_expect(REG_LD_DESC, 32'h0000_0001 | (tile << 2) | (lane << 4), "weight scale LD_DESC");
+        send_beats(1, 2000, "weight scales");
+      end
+    end
+    write_expect(REG_LD_DESC, 32'h0001_0002, "vector data LD_DESC");
+    send_beats(2, 2000, "vector data");
+    write_expect(REG_LD_DESC, 32'h0000_0003, "vector scale LD_DESC");
+    send_beats(1, 2000, "vector scales");
+    set_job(1);
+  endtask
+
+  // Write START at every clk cycle around the update of the start bit. Trial n
+  // ends the APB setup phase in the nth clk cycle after the one holding the
+  // falling tck edge in Update-DR, so n = 0 shares that edge's cycle.
+  task automatic case_update_edge();
+    int first_refused = 1000;
+    int last_accepted = -1000;
+    int earliest_refused_cycle = 1000;
+    int latest_accepted_cycle = -1000;
+    $display("mbistwait: update edge sweep, START with its setup phase n clk cycles after the falling tck edge in Update-DR");
+    core_reset(24);
+    prepare_idle_job();
+    for (int n = -4; n <= 22; n++) begin
+      realtime setup_end;
+      realtime fall_at;
+      longint setup_cycle;
+      int core_cycle;
+      bit refused;
+
+      // place the falling edge mid-way through its clk cycle
+      @(posedge tck);
+      setup_end = pclk_rise_time;
+      do begin
+        setup_end += PCLK_PERIOD;
+        fall_at = clk_cycle_start(setup_end) - n * clk_period + clk_period / 2;
+      end while (fall_at < update_fall_earliest());
+
+      start_command_seen = 1'b0;
+      fork
+        begin
+          scan_start_bit(fall_at);
+        end
+        begin
+          apb_write_at(setup_end, REG_CTRL, 32'd1, refused, setup_cycle);
+        end
+      join
+
+      core_cycle = start_command_cycle - update_fall_cycle;
+      $display("mbistwait: n = %3d: START performed in clk cycle %3d after the update edge, %s",
+               n, core_cycle, refused ? "refused" : "accepted");
+      if (setup_cycle - update_fall_cycle != n) begin
+        fail($sformatf("n = %0d: setup phase ended in clk cycle %0d", n, setup_cycle - update_fall_cycle));
+      end
+      if (!start_command_seen) begin
+        fail($sformatf("n = %0d: the core performed no START", n));
+      end
+      if (refused && n < first_refused) begin
+        first_refused = n;
+      end
+      if (!refused && n > last_accepted) begin
+        last_accepted = n;
+      end
+      if (refused && core_cycle < earliest_refused_cycle) begin
+        earliest_refused_cycle = core_cycle;
+      end
+      if (!refused && core_cycle > latest_accepted_cycle) begin
+        latest_accepted_cycle = core_cycle;
+      end
+      if (n >= 1 && !refused) begin
+        fail($sformatf("n = %0d: START accepted in clk cycle %0d after the update edge", n, core_cycle));
+      end
+      if (refused != (core_cycle >= HOLD_CYCLES)) begin
+        fail($sformatf("n = %0d: START %s in clk cycle %0d, refusals begin in cycle %0d", n,
+                       refused ? "refused" : "accepted", core_cycle, HOLD_CYCLES));
+      end
+
+      mbist_wait_done(60000, {CLUSTER_SRAMS{1'b0}}, $sformatf("n = %0d", n));
+      core_reset(24);
+      prepare_idle_job();
+    end
+    $display("mbistwait: update edge sweep: first n refused %0d, last n accepted %0d", first_refused, last_accepted);
+    $display("mbistwait: update edge sweep: earliest refused START in clk cycle %0d, latest accepted in clk cycle %0d",
+             earliest_refused_cycle, latest_accepted_cycle);
   endtask
 
   // Fault 5: a core reset placed at every phase before a capture of a failed run
@@ -370,12 +564,15 @@ module mbistwait_tb;
           core_reset(24);
           case_full_buffers();
           core_reset(24);
-          measure_hold(0.0);
-          measure_hold(13.7);
-          measure_hold(27.1);
+          measure_hold(0.1);
+          measure_hold(0.5);
+          measure_hold(0.9);
         end
         if (only == "all" || only == "reset") begin
           case_reset_capture();
+        end
+        if (only == "all" || only == "edge") begin
+          case_update_edge();
         end
       end
       begin
