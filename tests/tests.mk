@@ -18,6 +18,7 @@ unit-test:
 	$(MAKE) -C tests/mbistwait test
 	$(MAKE) -C tests/repair test
 	$(MAKE) -C tests/apbtime test selftest
+	$(MAKE) -C tests/scanapb test
 
 # cluster bench, mutants and coverage at both levels, by the sign-off command
 bench-test:
