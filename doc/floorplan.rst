@@ -282,7 +282,8 @@ threshold and ties its ``SE`` to ``scan_en``. Both cells give the inverse of the
 stored value on ``QN``, so the functional logic is unchanged. While shifting, an
 ``SDFH`` stores the inverse of ``SI``, so each chain inverts its data once per flop,
 and the test patterns account for that. The TAP's flops run on ``tck`` and stay off
-the chains.
+the chains, as do the four flops of the APB bridge's ``scan_mode`` synchronizers,
+which must hold ``scan_mode`` while the chains shift and capture.
 
 After the first global placement, ``flow/scan_stitch.tcl`` stitches the chains in
 placement order, walking bands 5.4 um high in alternating directions.

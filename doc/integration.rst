@@ -508,10 +508,11 @@ their place in its JTAG chain. The part number and bit 0 are fixed in the base l
      - TAP instruction MBIST, start bit updated from 0 to 1, cluster idle
      - ``clk`` at 1,111 ps
 
-``scan_mode`` holds every SRAM chip enable low and the APB and MBIST handshakes
-inactive, and stops the APB bridge's command and reply registers from loading, so
-no flop captures a word from the other clock and a capture needs no mask for the
-crossings. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
+``scan_mode`` holds every SRAM chip enable low and stops the APB bridge's command
+and reply registers from loading, so no flop captures a word from the other clock
+and a capture needs no mask for the crossings. The bridge takes ``scan_mode``
+through two-flop synchronizers that are on no chain, so they hold it while the
+chains shift and capture. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
 2,701 flops each (*Own checks on the final netlists*). The sequences for test-mode
 entry, scan, MBIST and the TAP checks, with their expected results, are in the
 *Production test hand-off*, sections *Test-mode entry and scan*, *MBIST* and

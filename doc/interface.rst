@@ -452,8 +452,10 @@ JTAG port
 
 The TAP follows IEEE 1149.1. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
 rising edge of ``tck``, and ``jtag_tdo`` changes on the falling edge. The
-instruction register is 4 bits, captures 0101 and holds IDCODE after reset.
-There is no boundary-scan register.
+instruction takes effect on the falling edge in Update-IR, and TESTSETUP and
+the MBIST start bit on the falling edge in Update-DR. The instruction register
+is 4 bits, captures 0101 and holds IDCODE after reset. There is no
+boundary-scan register.
 
 .. list-table::
    :header-rows: 1
@@ -469,8 +471,9 @@ There is no boundary-scan register.
      - 8 bits, bit 0 ``scan_mode``, captures the current value
    * - MBIST
      - 0011
-     - 26 bits. Update: bit 0 start. Capture: bit 0 done, bit 1 running,
-       bits 25:2 fail flags
+     - F + 2 bits, where F = 4 x (``LANES`` + 1) + 4 is the number of SRAMs
+       (26 bits with four lanes). Update: bit 0 start. Capture: bit 0 done,
+       bit 1 running, bits F+1:2 fail flags
    * - BYPASS
      - 1111 and every unused code
      - 1 bit
@@ -478,15 +481,18 @@ There is no boundary-scan register.
 A March C- run starts when you update the MBIST register's bit 0 from 0 to 1.
 It begins once the cluster is idle and takes well under the 30,000 ``clk``
 cycles allowed. Poll until done is captured high, then read the fail flags,
-which read zero until done. Flag 5t+l is the weight bank of lane l in tile t
-(l = 0 to 3), flag 5t+4 is the activation bank of tile t, flags 20 and 21 are
-the top activation buffers and flags 22 and 23 the two result SRAMs.
+which read zero until done. Each SRAM has one flag. With L = ``LANES``, flag
+(L + 1)t + l is the weight bank of lane l in tile t (l = 0 to L - 1), flag
+(L + 1)t + L is the activation bank of tile t, flags 4(L + 1) and 4(L + 1) + 1
+are the top activation buffers and flags 4(L + 1) + 2 and 4(L + 1) + 3 the two
+result SRAMs. With four lanes these are flags 5t + l, 5t + 4, 20 and 21, and 22
+and 23.
 
 Scan
 ~~~~
 
 Set TESTSETUP bit 0 before scan. ``scan_mode`` holds every SRAM chip enable
-low and the APB and MBIST handshakes inactive. Chain c runs from
+low, and APB accesses wait while it is set. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. With ``scan_en`` high the chains shift on
 every rising edge of ``clk``. Keep ``scan_en`` low in functional operation.
 
@@ -538,8 +544,9 @@ bank, buffer or stream.
        it waits, so the job and the descriptor can finish. Once the cluster
        has been idle for eight ``clk`` cycles, START and ``LD_DESC`` writes
        are refused and ``ld_ready`` is low until the run ends. With the cluster
-       idle, this holds from the eleventh ``clk`` cycle after the ``tck`` edge
-       that updates the start bit. An update of the start bit to 0 does not
+       idle, this holds for an access that the core performs from the
+       eleventh ``clk`` cycle after the falling ``tck`` edge in Update-DR that
+       updates the start bit. An update of the start bit to 0 does not
        withdraw a request that the controller has taken.
    * - MBIST run with vectors in the activation buffers
      - The vectors, like the weights and every other SRAM word, are
@@ -550,9 +557,11 @@ bank, buffer or stream.
    * - Core reset that stops a run while the start bit stays 1
      - No new run starts. Update the start bit to 0 and then to 1.
    * - ``scan_mode`` set in functional operation
-     - SRAM reads and writes stop and APB accesses wait with ``apb_pready``
-       low. Set it only with the cluster idle, and reset the core after
-       clearing it.
+     - SRAM reads and writes stop. An APB access that ends before
+       ``scan_mode`` acts has its real reply. Any other access waits with
+       ``apb_pready`` low and ends once, with its reply, after ``scan_mode``
+       clears, and the core performs it once. Set ``scan_mode`` only with the
+       cluster idle, and reset the core after clearing it.
    * - ``res_ready`` low
      - The offered beat holds. The sequencer stops at the next pass boundary
        once both result buffers are closed, and no result is lost.

@@ -454,15 +454,16 @@ cluster except scan shift.
 Test
 ----
 
-Scan. Every flop except those clocked by ``tck`` is a mux-D scan flop on one of
+Scan. Every flop except those clocked by ``tck`` and the four that bring
+``scan_mode`` into the APB bridge is a mux-D scan flop on one of
 16 chains. Chain c runs from ``scan_in[c]`` through a placement-ordered segment
 of the top, then segment c mod 4 of tile c/4, to ``scan_out[c]``. In shift mode
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. A lockup latch sits
 wherever a chain crosses from one clock tree branch or domain to another.
 
 Test setup. The TESTSETUP register drives ``scan_mode``, which holds every SRAM
-chip enable low and the handshake outputs inactive. Clock gates' test enables
-are tied to ``scan_en``.
+chip enable low and stops the APB bridge from passing an access to the core or
+answering one. Clock gates' test enables are tied to ``scan_en``.
 
 MBIST. One March C- controller drives all 24 SRAMs in parallel through a
 broadcast command bus, with a compare stage and sticky fail flag beside each
@@ -470,25 +471,32 @@ SRAM. The sequence is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
 up(r0) over 256 addresses, with all-zero and all-one words. It starts once the
 cluster is idle (no job, no armed descriptor, no result waiting to be sent).
 Which START and ``LD_DESC`` writes are refused while a run waits or runs is
-given once, in the *MXU cluster interface*, section *Where requests meet*. SRAM contents, buffered
-vectors included, are undefined afterwards.
+given once, in the *MXU cluster interface*, section *Where requests meet*.
+SRAM contents, buffered vectors included, are undefined afterwards.
 
 .. list-table:: MBIST fail flags
    :header-rows: 1
 
-   * - bits
+   * - flag, with L = ``LANES``
+     - with four lanes
      - SRAM
-   * - 5t to 5t+3
-     - tile t, weight banks of lanes 0 to 3
-   * - 5t+4
+   * - (L+1)t to (L+1)t+L-1
+     - 5t to 5t+3
+     - tile t, weight banks of lanes 0 to L-1
+   * - (L+1)t+L
+     - 5t+4
      - tile t, activation bank
-   * - 20, 21
+   * - 4(L+1), 4(L+1)+1
+     - 20, 21
      - top activation buffers 0 and 1
-   * - 22, 23
+   * - 4(L+1)+2, 4(L+1)+3
+     - 22, 23
      - top result SRAMs 0 and 1, each holding half of both result buffers
 
 TAP. IEEE 1149.1 with a 4-bit instruction register that captures 0101 and
-resets to IDCODE. TDO changes on the falling edge of ``tck``. There is no
+resets to IDCODE. The instruction and the data registers' parallel outputs
+(TESTSETUP and the MBIST start bit) update on the falling edge of ``tck`` in
+Update-IR and Update-DR, and TDO changes on the falling edge. There is no
 boundary-scan register, because the cluster has no pads.
 
 .. list-table::
@@ -505,8 +513,8 @@ boundary-scan register, because the cluster has no pads.
      - 8 bits, bit 0 ``scan_mode``
    * - MBIST
      - 0011
-     - 26 bits: update bit 0 start; capture bit 0 done, bit 1 running, bits
-       25:2 fail flags
+     - F + 2 bits, F = 4(L+1) + 4 SRAMs (26 bits with four lanes): update
+       bit 0 start; capture bit 0 done, bit 1 running, bits F+1:2 fail flags
    * - BYPASS
      - 1111 and every unused code
      - 1 bit
@@ -769,9 +777,12 @@ Top level
 The APB bridge uses a four-phase level handshake. The ``pclk`` side raises a
 request and holds it, with APB holding address and data stable. The ``clk``
 side acts only on a request with its acknowledge low, raises the acknowledge,
-and drops it once the request has fallen. The MBIST start from the TAP uses the
-same handshake. Only these two handshakes, the MBIST done flag and the 24 fail
-flags cross between clock domains.
+and drops it once the request has fallen. While ``scan_mode`` is set, the
+``clk`` side takes no request and the ``pclk`` side gives no answer, and both
+levels keep their state, so an access caught by scan mode is performed and
+answered once. The MBIST start from the TAP uses the
+same handshake. Only these two handshakes, the MBIST done flag and the fail
+flags (one per SRAM) cross between clock domains.
 
 SRAMs sit behind one wrapper ``sram_256x64`` around the kit's ``fakeram_256x64``
 (16.72 x 42 um, pins on one edge on M4, typical view only). The wrapper holds

@@ -2,7 +2,8 @@ Production test hand-off
 ========================
 
 The MXU cluster is tested through its JTAG port and its 16 scan chains. Every
-flop outside the TAP is a mux-D scan flop on one of the chains. One March C-
+flop outside the TAP is a mux-D scan flop on one of the chains, except the four
+flops that bring ``scan_mode`` into the APB bridge. One March C-
 controller in the top tests all 24 SRAMs together and keeps a pass/fail flag
 for each. The TAP follows IEEE 1149.1 and sits on the chip's JTAG daisy chain,
 with no boundary-scan register.
@@ -66,6 +67,9 @@ TAP registers
 
 The instruction register is 4 bits. It captures 0101 and holds IDCODE after
 ``trst_n`` or Test-Logic-Reset. Registers shift least significant bit first.
+An instruction takes effect on the falling edge of ``tck`` in Update-IR, and an
+update of TESTSETUP or MBIST on the falling edge in Update-DR. F is the number of
+SRAMs, 4 x (``LANES`` + 1) + 4, which is 24 for the delivered four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +91,8 @@ The instruction register is 4 bits. It captures 0101 and holds IDCODE after
      - bit 0 ``scan_mode``
    * - MBIST
      - 0011
-     - 26
-     - bit 0 done, bit 1 running, bits 25:2 fail flags 0 to 23
+     - F + 2 (26 with four lanes)
+     - bit 0 done, bit 1 running, bits F+1:2 fail flags 0 to F-1
      - bit 0 start
    * - BYPASS
      - 1111 and every unused code
@@ -114,7 +118,9 @@ test mode as follows:
 #. Raise ``scan_en`` and shift.
 
 The TAP flops are clocked by ``tck`` and are on no chain, so ``scan_mode``
-holds while you shift. To leave test mode, lower ``scan_en`` and scan 0x00
+holds while you shift. The APB bridge's ``scan_mode`` synchronizers, also on no
+chain, take the new value on the second ``pclk`` and ``clk`` edges after the
+update, long before the second scan ends, and hold it while you shift. To leave test mode, lower ``scan_en`` and scan 0x00
 into TESTSETUP. ``trst_n`` and Test-Logic-Reset clear it as well.
 
 Chain c has N flops, as given in the chain order file, and ``scan_out[c]``
@@ -156,7 +162,8 @@ The run needs the cluster idle, with no job, no armed load descriptor and no
 result waiting, which holds after a reset. Run ``clk`` at 1.111 ns.
 
 #. Load MBIST into the instruction register.
-#. Scan 26 bits with bit 0 set. The update of bit 0 from 0 to 1 starts the run.
+#. Scan the MBIST register (F + 2 bits, 26 with four lanes) with bit 0 set.
+   The update of bit 0 from 0 to 1 starts the run.
 #. Poll with the same scan until bit 0 (done) is captured high. Keep bit 0
    set while polling, because an update with 0 ends the start request.
 #. Scan once more with bit 0 clear. The capture gives done 1, running 0 and
@@ -169,15 +176,20 @@ cycles from the update of start to the capture of done.
 .. list-table::
    :header-rows: 1
 
-   * - fail flag
+   * - fail flag, with L = ``LANES``
+     - with four lanes
      - SRAM
-   * - 5t to 5t+3
-     - tile t, weight banks of lanes 0 to 3
-   * - 5t+4
+   * - (L+1)t to (L+1)t+L-1
+     - 5t to 5t+3
+     - tile t, weight banks of lanes 0 to L-1
+   * - (L+1)t+L
+     - 5t+4
      - tile t, activation bank
-   * - 20, 21
+   * - 4(L+1), 4(L+1)+1
+     - 20, 21
      - top activation buffers 0 and 1
-   * - 22, 23
+   * - 4(L+1)+2, 4(L+1)+3
+     - 22, 23
      - top result SRAMs 0 and 1, each holding half of both result buffers
 
 SRAM contents are undefined after a run. A ``trst_n`` during a run does not

@@ -18,7 +18,10 @@ IR_MBIST = 0b0011
 IR_BYPASS = 0b1111
 IR_UNUSED = 0b1000
 TESTSETUP_LENGTH = 8
-MBIST_LENGTH = 26
+# done, running and one fail flag per SRAM of the delivered four lanes
+LANES = 4
+MBIST_LENGTH = 4 * (LANES + 1) + 4 + 2
+PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "mxu_pkg.sv"
 MBIST_LIMIT_CYCLES = 30000
 
 CLK_PERIOD = 1.111
@@ -289,6 +292,13 @@ def main():
     parser.add_argument("--idcode", type=lambda text: int(text, 0), default=IDCODE,
                         help=f"IDCODE to expect (default 0x{IDCODE:08X})")
     args = parser.parse_args()
+
+    # Refuse a package with another lane count, whose MBIST register and flags differ
+    lanes = re.search(r"localparam int LANES = (\d+);", PACKAGE.read_text())
+    if not lanes or int(lanes.group(1)) != LANES:
+        print(f"test_vectors: FAIL the vectors are written for LANES = {LANES}, and {PACKAGE.name} gives "
+              f"{lanes.group(1) if lanes else 'no LANES'}")
+        return 1
 
     out = pathlib.Path(args.out).absolute()
     out.mkdir(parents=True, exist_ok=True)
