@@ -12,6 +12,12 @@ set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
 # The APB bridge's scan_mode synchronizers are off the chains and hold scan_mode at 1, so QN is 0.
 set_case_analysis 0 [get_pins {u_regs.u_bridge.u_scan_*_sync.q*/QN}]
 
+# APB bridge
+# The request level crosses from pclk to clk only under the handshake, in functional operation. While
+# shifting, the first stage of its synchronizer takes its chain input, so its data input keeps no hold
+# check from pclk; the chains keep theirs.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_bridge.u_request_sync.stage1*/D}]
+
 # Scan ports take 4 ns of the 10 ns shift period
 set scan_share 0.4
 

@@ -179,6 +179,12 @@ files. The table lists them all.
      - all but shift
      - the APB bridge crosses by a four-phase level handshake through two-flop
        synchronizers
+   * - ``set_false_path -hold`` from ``pclk`` to the data input of the first stage
+       of the bridge's request synchronizer
+     - shift
+     - ``clk`` and ``pclk`` are timed as one clock while shifting, and that flop then
+       takes its chain input, so its data input crosses only under the handshake in
+       functional operation; the chains keep their hold check
    * - the same between ``tck`` and ``clk``
      - all
      - MBIST start, done, running and the fail flags cross by a level handshake
