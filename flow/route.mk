@@ -86,8 +86,8 @@ $(CLUSTER)/$(CLUSTER_FINAL).png: $(CLUSTER)/$(CLUSTER_FINAL).def scripts/layout_
 		< /dev/null > $(CLUSTER)/$(CLUSTER_FINAL).picture.log 2>&1
 
 # Hand-off views of both levels
-TILE_VIEWS = $(FINAL_VIEWS) $(TILE)/final_views/mxu_tile.v.gz
-CLUSTER_VIEWS = $(CLUSTER)/final_views/mxu_cluster.lef \
+TILE_VIEW_FILES = $(FINAL_VIEWS) $(TILE)/final_views/mxu_tile.v.gz
+CLUSTER_VIEW_FILES = $(CLUSTER)/final_views/mxu_cluster.lef \
 	$(foreach corner,SS TT FF,$(CLUSTER)/final_views/mxu_cluster_$(corner).lib) $(CLUSTER)/final_views/mxu_cluster.v.gz
 
 .PHONY: handoff-views
@@ -102,8 +102,8 @@ $(CLUSTER)/final_views/mxu_cluster.v.gz: $(CLUSTER)/$(CLUSTER_FINAL).v
 	gzip -n -9 -c $< > $@.part && mv $@.part $@
 
 # Hand-off copies of the views without the tool's header line, which names the tool that wrote them
-HANDOFF_VIEWS = $(patsubst $(TILE)/final_views/%,$(TILE)/handoff/%,$(filter-out %.v.gz,$(TILE_VIEWS))) \
-	$(patsubst $(CLUSTER)/final_views/%,$(CLUSTER)/handoff/%,$(filter-out %.v.gz,$(CLUSTER_VIEWS)))
+HANDOFF_VIEWS = $(patsubst $(TILE)/final_views/%,$(TILE)/handoff/%,$(filter-out %.v.gz,$(TILE_VIEW_FILES))) \
+	$(patsubst $(CLUSTER)/final_views/%,$(CLUSTER)/handoff/%,$(filter-out %.v.gz,$(CLUSTER_VIEW_FILES)))
 
 $(TILE)/handoff/%: $(TILE)/final_views/%
 	mkdir -p $(@D)

@@ -110,13 +110,14 @@ test-mbist-faults: check-script-tools test-vectors
 # Cells that layout added to the cluster, by class, its hold buffers by the paths that they delay, and its
 # design and setup repair by the nets that they serve
 CLASSES_STAGES ?= 5_place 8_final $(CLUSTER_FINAL)
+CLASSES_TILE_VIEWS ?= build/flow/mxu_tile/final_views
 .PHONY: cell-classes
 cell-classes:
 	@mkdir -p $(SCRIPTS_OUT)/classes
 	@for stage in $(CLASSES_STAGES); do \
 		$(PYTHON) scripts/cell_classes.py build/flow/mxu_cluster/$$stage.v --synth build/flow/mxu_cluster/1_synth.v \
 			--def build/flow/mxu_cluster/$$stage.def \
-			--tile-lib $(TILE_VIEWS)/mxu_tile_SS.lib --tile-lef $(TILE_VIEWS)/mxu_tile.lef \
+			--tile-lib $(CLASSES_TILE_VIEWS)/mxu_tile_SS.lib --tile-lef $(CLASSES_TILE_VIEWS)/mxu_tile.lef \
 			--report $(SCRIPTS_OUT)/classes/$$stage.txt --json $(SCRIPTS_OUT)/classes/$$stage.json || exit 1; \
 	done
 
