@@ -168,7 +168,7 @@ power (21.78 mW). ``record`` failed on seven figures that the repair moves: cell
 +30.7 ps, synthesis cells 17,226 to 17,728, exceptions 28 to 26 and excepted
 endpoints 1,156 to 952. The second run, after the tile's pass and with ``--record``,
 passed every other check and renewed ``runs/signoff.csv`` (power 128.0 mW, against
-126.97 mW in release 1.2).
+127.32 mW in release 1.2).
 
 .. list-table::
    :header-rows: 1

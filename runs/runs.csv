@@ -48,3 +48,6 @@ release_1.2 cluster,mxu_cluster,release sign-off passed,0.105,0.000,0.008,1 gcel
 rtl_repair tile,mxu_tile,sign-off passed,0.059,0.000,0.009,none,0,20563 die,50282,4.2,rtl_repair.rst
 rtl_repair cluster first run,mxu_cluster,sign-off failed (levels: the tile's run had not ended; record: figures moved),0.031,0.000,0.012,22 gcell edges,0,119860 die,30027,3.2,rtl_repair.rst
 rtl_repair cluster,mxu_cluster,sign-off passed (record renewed),0.031,0.000,0.012,22 gcell edges,0,119860 die,30027,3.2,rtl_repair.rst
+rtl_repair_2 tile,mxu_tile,sign-off passed in both make signoff runs (record renewed),0.059,0.000,0.009,none,0,20563 die,50282,4.2,rtl_repair_2.rst
+rtl_repair_2 cluster first run,mxu_cluster,sign-off failed (slack: shift hold into the request synchronizer),0.044,0.000,-0.388,1 gcell edge,0,119860 die,28886,1.4,rtl_repair_2.rst
+rtl_repair_2 cluster,mxu_cluster,sign-off passed (record renewed),0.044,0.000,0.011,1 gcell edge,0,119860 die,28886,1.4,rtl_repair_2.rst

@@ -8,19 +8,19 @@ mxu_cluster,bench_int8_macs_per_cycle,64
 mxu_cluster,bench_mbist_cycles,2806
 mxu_cluster,bench_steady_from_ns,3797.3
 mxu_cluster,bench_steady_to_ns,6074.7
-mxu_cluster,cell_area_um2,4530.81
+mxu_cluster,cell_area_um2,4435
 mxu_cluster,core_area_um2,119859
 mxu_cluster,die_area_um2,119859
-mxu_cluster,excepted_endpoints,952
-mxu_cluster,exceptions,26
-mxu_cluster,hold_slack_ns,0.011959
+mxu_cluster,excepted_endpoints,957
+mxu_cluster,exceptions,31
+mxu_cluster,hold_slack_ns,0.010842
 mxu_cluster,max_delays_ns,1.111
 mxu_cluster,period_ns,1.111
-mxu_cluster,power_mw,127.991
-mxu_cluster,setup_slack_ns,0.030674
-mxu_cluster,synth_cells,17728
-mxu_cluster,timed_endpoints,54932
-mxu_cluster,wire_length_um,745692
+mxu_cluster,power_mw,127.85
+mxu_cluster,setup_slack_ns,0.043693
+mxu_cluster,synth_cells,17664
+mxu_cluster,timed_endpoints,54942
+mxu_cluster,wire_length_um,727679
 mxu_tile,bench_cycles,5888
 mxu_tile,bench_fp4_macs_per_cycle,256
 mxu_tile,bench_fp6_macs_per_cycle,160
@@ -30,18 +30,18 @@ mxu_tile,bench_int8_macs_per_cycle,64
 mxu_tile,bench_mbist_cycles,2806
 mxu_tile,bench_steady_from_ns,3797.3
 mxu_tile,bench_steady_to_ns,6074.7
-mxu_tile,cell_area_um2,7676.62
+mxu_tile,cell_area_um2,7718.96
 mxu_tile,core_area_um2,19947.9
 mxu_tile,die_area_um2,20562.7
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,8
-mxu_tile,hold_slack_ns,0.0098
+mxu_tile,hold_slack_ns,0.008853
 mxu_tile,period_ns,1.111
-mxu_tile,power_mw,26.4523
-mxu_tile,setup_slack_ns,0.061598
+mxu_tile,power_mw,26.5525
+mxu_tile,setup_slack_ns,0.058665
 mxu_tile,synth_cells,45246
 mxu_tile,timed_endpoints,78246
-mxu_tile,wire_length_um,321593
+mxu_tile,wire_length_um,322506
 mxu_tile_eco,cell_area_um2,7718.96
 mxu_tile_eco,core_area_um2,19947.9
 mxu_tile_eco,die_area_um2,20562.7
