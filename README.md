@@ -12,26 +12,22 @@ SRAMs and an IEEE 1149.1 TAP.
 
 ## Current design: the mended RTL after release 1.2
 
-Six faults of release 1.2's top RTL are mended, and the design was laid out once
-more at both levels and signed off (run `rtl_repair`, `runs/rtl_repair.rst`). The
-core reset lasts at least four cycles and both streams stay closed until it has
-acted; a waiting MBIST run refuses nothing until the cluster is idle; the TAP never
-shows done with fail flags that a core reset has cleared; `apb_prdata` is zero in
-the APB reset; scan mode keeps the APB bridge's command and reply registers from
-loading; and the result buffers keep the full rate at passes of exactly `LANES`
-cycles, since their words alternate between the two result SRAMs, a buffer takes
-its next fill while it is still being sent, and the stream can send a beat every
-cycle. Each fault has a unit test that fails on the release's RTL (`7c62f85`) and
-passes on this one with both `LANES` = 4 and 5. The tile's RTL did not change, and
-its layout and views are the release's.
+The top's RTL has changed since release 1.2 to mend nine faults, each with a unit test
+that fails on the RTL before its mend and passes now with both `LANES` = 4 and 5; the
+records of runs `rtl_repair` and `rtl_repair_2` (`runs/`) give the faults, causes and
+tests. The tile's RTL did not change, and its layout and views are still release 1.2's.
 
-The layout and sign-off figures in this README are of the build at commit `0fb8f29`
-(the RTL of `8c4ead9`, the flow of `5827a7b`), except where a line names release
-1.2. Both levels pass sign-off: `SIGNOFF PASS mxu_tile: 30 passed` and `SIGNOFF PASS
-mxu_cluster: 30 passed` (the cluster's run with `--record`, so its `record` check was
-not applicable), with the own checks and the production tests on the final netlists
-passing. The crossings check passes in the functional, capture and MBIST modes with
-no waiver (it does not search shift).
+Both levels were laid out again from a clean checkout and signed off by one `make
+signoff SIGNOFF_ARGS=--record` at commit `f77a0fe`: `SIGNOFF PASS mxu_tile: 29 passed`
+and `SIGNOFF PASS mxu_cluster: 30 passed` (both runs with `--record`, so their
+`record` checks were not applicable), with the own checks and the production tests on
+the final netlists passing. A first `make signoff` of the same layout, at `fce6976`,
+failed the cluster's slack check and the flat timing on one shift-mode hold path into
+the bridge's request synchronizer; `f77a0fe` adds the shift-mode exception for it. The
+layout and sign-off figures in this README are of that build, except where a line names
+an earlier run. The crossings check passes in the functional, capture and MBIST modes
+with no waiver (it does not search shift). Later commits change documents, tests and
+records only, and the make rules of the own checks' tile views.
 
 The scripts and patches of the logic ECO flow (`make eco-tile`, `make eco-cluster`,
 `flow/logic_eco*.tcl`, `rehearsals/`, `signoff/*_eco.toml`, `tests/eco/`) work on the
@@ -125,29 +121,28 @@ RELEASE_RECORD=runs/release_1.1.csv RELEASE_RUNS="mxu_tile=DIR mxu_cluster=DIR"`
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
 | products per cycle at passes of exactly `LANES` cycles, FP8 and INT8 | 128 and 64 (160 with five lanes) | 128.0 and 64.0 (160.0 with five lanes) | `make -C tests/topdata seq-rate` |
-| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `rtl_repair` |
-| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `rtl_repair` |
-| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `rtl_repair` |
-| cluster setup at SS and hold at FF, every mode | slack >= 0 | +30.7 ps (`res_ready` to `u_drain.res_data[111]`), +12.0 ps | `rtl_repair` |
-| flat timing across the levels, every mode | slack >= 0 | setup +30.8 ps, hold +8.9 ps | `rtl_repair` |
-| slew limit | 320 ps | tile 198.7 ps, cluster 285.4 ps | `rtl_repair` |
-| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 33.4 ps | `rtl_repair` |
-| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.85%, VSS 0.47%; together 1.26% and 0.88% | `rtl_repair` |
-| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `rtl_repair` |
-| cluster routing | no overflow, no violation | 22 gcell edges of global overflow (not met), no detailed-routing violation | `rtl_repair` |
-| SLVT share | at most 32% of cells | 4.1% of 231,155 cells (tile 4.2%, top 3.2%) | `rtl_repair` |
-| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `rtl_repair` |
-| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `rtl_repair` |
-| scan chains | 16, within 2% of the longest | 2,707 to 2,709 flops (0.07%), shifted on the final netlists, directly and through the TAP | `rtl_repair` |
-| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,728 in the top at synthesis; 50,282 and 30,027 routed, spares included | `rtl_repair` |
+| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `rtl_repair_2` |
+| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `rtl_repair_2` |
+| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `rtl_repair_2` |
+| cluster setup at SS and hold at FF, every mode | slack >= 0 | +43.7 ps (`u_passthru.stage_a_data[203]` to the lockup latch of chain 12 into tile 3), +10.8 ps | `rtl_repair_2` |
+| flat timing across the levels, every mode | slack >= 0 | setup +38.8 ps, hold +1.9 ps | `rtl_repair_2` |
+| slew limit | 320 ps | tile 198.7 ps, cluster 303.6 ps | `rtl_repair_2` |
+| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 36.4 ps | `rtl_repair_2` |
+| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.77%, VSS 0.49%; together 1.18% and 0.91% | `rtl_repair_2` |
+| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `rtl_repair_2` |
+| cluster routing | no overflow, no violation | 1 gcell edge of global overflow, on M5 (not met; 1 in release 1.2, 22 in `rtl_repair`), no detailed-routing violation | `rtl_repair_2` |
+| SLVT share | at most 32% of cells | 3.8% of 230,014 cells (tile 4.2%, top 1.4%) | `rtl_repair_2` |
+| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `rtl_repair_2` |
+| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `rtl_repair_2` |
+| scan chains | 16, within 2% of the longest | 2,707 to 2,709 flops (0.07%), shifted on the final netlists, directly and through the TAP | `rtl_repair_2` |
+| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,664 in the top at synthesis; 50,282 and 28,886 routed, spares included | `rtl_repair_2` |
 
-The figures come from the sign-off runs of both levels on the build at commit
-`0fb8f29`, and the own checks and production tests on the same build (run
-`rtl_repair`, `runs/rtl_repair.rst`). `runs/signoff.csv` holds the recorded figures;
-the cluster's were renewed by that run (`--record`), and the tile's are unchanged.
-The routed cell counts are those of the own targets check, which `make cell-classes`
-gives too (standard cells, without the macros). The cluster's power at the workload is
-128.0 mW (126.97 mW in release 1.2).
+The figures come from the sign-off runs of both levels in `make signoff` on the build
+at commit `f77a0fe`, and the own checks and production tests of the same `make signoff`
+(run `rtl_repair_2`, `runs/rtl_repair_2.rst`). `runs/signoff.csv` holds the recorded
+figures, renewed at both levels by those runs (`--record`). The routed cell counts are
+those of the own targets check (standard cells, without the macros). The cluster's
+power at the workload is 127.9 mW (128.0 mW in `rtl_repair`, 127.32 mW in release 1.2).
 
 ## What is closed and what is open
 
@@ -159,16 +154,17 @@ Closed:
   passes in the sign-off command's bench, coverage and mutant checks at both
   levels. The RTL was frozen at commit `2e63a97`; release 1.2 changes it only to take
   the IDCODE's version and manufacturer bits from identification cells (`3a245b9`),
-  with the same value. After release 1.2 the top's RTL mends six faults (`9afb9b6`,
-  `b3a9415`, `1278876`, `8c4ead9`), each with a unit test that fails on the release
-  (`runs/rtl_repair.rst`).
+  with the same value. After release 1.2 the top's RTL mends nine faults (`9afb9b6`,
+  `b3a9415`, `1278876`, `8c4ead9`; then `fd5b8d6`, `4faa377`, `c9868b3`), each with a
+  unit test that fails on the RTL before its mend (`runs/rtl_repair.rst`,
+  `runs/rtl_repair_2.rst`).
 - Constraints for every mode at both levels, synthesis, floorplan, a power grid
   designed from a drop budget (`doc/floorplan.rst`), scan with lockup latches,
   placement with spare cells, clock tree, routing, an ECO stage, fill and GDS at both
   levels.
-- Sign-off: SIGNOFF PASS at both levels on the build of the mended RTL (run
-  `rtl_repair`; the cluster's run renewed the record), and before it in the release
-  runs of 1.2, 1.1 and 1.0.
+- Sign-off: SIGNOFF PASS at both levels in one `make signoff` from a clean checkout
+  on the build of the mended RTL (run `rtl_repair_2`; both runs renewed the record),
+  and before it in run `rtl_repair` and the release runs of 1.2, 1.1 and 1.0.
 - Capture-mode crossings: sign-off's crossings check passes in capture as in the
   functional and MBIST modes (13 of 13), with no waiver; shift is not searched.
 - ECO capability: spare cells at both levels, identification cells for the IDCODE,
@@ -196,39 +192,43 @@ Open, each with its figure and reason:
   with about 4,800 buffers and 3,600 larger cells). Neither the sign-off command nor a
   check of the project analyses glitch noise on the spans over the tiles or the long
   buses, and sign-off's timing counts no crosstalk. With the router's crosstalk terms
-  (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +32.9
-  to -181.1 ps, with 323 endpoints below zero and the pass-through bus losing most, and
-  the worst hold slack at FF from +11.7 to +2.2 ps (release 1.2: +104.6 to -183.6 ps
+  (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +38.8
+  to -264.8 ps, with 169 endpoints below zero, the worst at the load stream's link into
+  tile 2 and many on the pass-through bus, and the worst hold slack at FF from +10.6 to
+  -2.7 ps with 2 endpoints below zero (run `rtl_repair`: +32.9 to -181.1 ps with 323
+  endpoints, and +11.7 to +2.2 ps; release 1.2: +104.6 to -183.6 ps
   with 803 endpoints, and +7.7 to -8.1 ps; release 1.1: -164.1 and -1.1 ps; release
   1.0, with the cures on: -236.4 and +3.3 ps). No limit is set on these estimates.
-- Setup repair in the top: 4,724 cells on this layout (`make cell-classes`; 3,691 in
-  release 1.2, 4,035 in release 1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
+- Setup repair in the top: 4,295 cells on this layout (`make cell-classes`; 4,724 in
+  run `rtl_repair`, 3,691 in release 1.2, 4,035 in release 1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
   judged at placement and after routing (`runs/cluster_setup_repair.rst`, commits on
   the branch `trials/setup-repair`): keeping none of the timing-driven placement's
   repair buffers cut repair cells at placement by 1,852 but moved the pass-through's
   clock leaves late, added 1,221 hold buffers and ten clock pins over the 60 ps slew
   limit; a strong driver for each load-stream register and packing the pass-through
   flops missed the slew limit. None was taken.
-- Global routing of the cluster's route stage leaves 22 gcell edges with more wires
-  than free tracks (15 on M4, 5 on M2, one each on M6 and M7; 1 in release 1.2), and
-  its detailed routing stalled at 73 faults over `u_tile3` before one retry of the
-  nets at the faults cleared them (`runs/rtl_repair.rst`); where the overflow lies
-  was not traced. The gcell of
+- Global routing of the cluster's route stage leaves 1 gcell edge with more wires
+  than free tracks, on M5 at (51.3, 30.8) um (1 in release 1.2, 22 in run
+  `rtl_repair`), and its detailed routing stayed between 259 and 340 faults for
+  about twenty passes before it cleared them without a retry (`runs/rtl_repair_2.rst`).
+  The gcell of
   releases 1.0 and 1.1 at a tile's clock pin had its cause found, the tree's
   double-spacing rule on the short hop into the pin beside the reset pin, and a fix
   (`3de920b`), but with the fix the ECO stage's detailed routing left 71 violations on
   the release layout, so it was taken back (`runs/cluster_setup_repair.rst`). Detailed
   routing resolves every edge with no violation, and sign-off's routing check passes.
-- Hold repair: 4,413 buffers in the top on this layout (`make cell-classes`, run
-  `rtl_repair`), 2,304 of them on `pt_in_data` to the pass-through, about nine a bit,
-  and 575 on `ld_data` (release 1.2: 2,392 buffers, 827 on `pt_in_data`; release 1.1:
-  2,091). The port registers are clocked 25 ps ahead of the mean at SS, and the clock
-  at them spreads over 55.3 ps (475.0 to 530.3 ps) against the bound of 55.55 ps; why
-  the pass-through's share nearly tripled on this tree was not traced.
-- The top's clock insertion: 503 ps mean at SS on release 1.2; in release 1.1 about
-  141 ps of its 508 ps went to match the tiles' own insertion.
-- Cells: 45,246 a tile against about 26,000, and 17,226 in the top against about
-  14,000 (sign-off's count of the synthesized netlists of release 1.0); the reason, by
+- Hold repair: 3,908 buffers in the top on this layout (`make cell-classes`), 1,910 of
+  them on `pt_in_data` to the pass-through, 7.5 a bit on average, and 685 on `ld_data`
+  (run `rtl_repair`: 4,413 and 2,304; release 1.2: 2,392 buffers, 987 on
+  `pt_in_data`; release 1.1: 2,091). The port registers are clocked 25 ps ahead of the
+  mean at SS, and the clock at them spreads over 51.9 ps (483.8 to 535.8 ps) against
+  the bound of 55.55 ps; why the pass-through's share is more than twice release
+  1.2's on these trees was not traced.
+- The top's clock insertion: 507 ps mean at the port registers at SS on this layout
+  (503 ps on release 1.2); in release 1.1 about 141 ps of its 508 ps went to match the
+  tiles' own insertion.
+- Cells: 45,246 a tile against about 26,000, and 17,664 in the top against about
+  14,000 (sign-off's count of the synthesized netlists; 17,226 in release 1.2); the reason, by
   unit, is in `runs/synthesis.rst`.
 - Sign-off's DRC draws windows at random: 45 of the tile's 225 and 244 of the
   cluster's 1,216 in a run. Windows outside every draw have not been checked.
@@ -247,11 +247,10 @@ Open, each with its figure and reason:
 - Five mutants survive and are argued equivalent, not killed
   (`runs/mutant_survivors.rst`).
 - The mended RTL is not a release: it has no `--release` run, no release record and
-  no hand-off manifest of its own, and `make crosstalk-timing` and `make
-  cell-classes` were not run on its layout.
-- With `LANES` = 5 the TAP's 24 fail flags take only the tiles' flags 0 to 23, so the
-  top SRAMs' four flags cannot be read; the design is built and signed off with four
-  lanes only.
+  no hand-off manifest of its own.
+- The design is laid out and signed off with four lanes only. `LANES` = 5 is checked
+  by the unit testbenches alone, and `LANES` = 3 only by the reference model's tests.
+  The production vector generator refuses another lane count.
 
 ## Building and testing
 
