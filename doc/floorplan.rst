@@ -29,7 +29,7 @@ side for 45,000 cells). Repair adds 1 to 2 points of utilization by the end of
 placement, and the floorplan check holds the placed tile to 50 to 62%. At RTL freeze the outline was locked at 21,500 um2 at most, the die that
 54% gives for the routed tile's 11,254 um2 of cells and macros; the tile's die is
 20,562.7 um2, and the targets check reports the utilization at the floorplan (50.9%,
-54.3% with the scan flops' extra area) and after routing (56.4%).
+54.3% with the scan flops' extra area) and after routing (56.6%).
 
 SRAM row
 ~~~~~~~~
@@ -59,12 +59,14 @@ stand in one row along the south edge of the core, west to east:
      - R0
      - west, into pin channel B
 
-The outer banks sit flush with the core's west and east edges, and the two gaps
-around the activation bank share what is left (about 23 um each). Each lane's logic
+The outer banks sit flush with the core's west and east edges. The activation bank
+keeps a pin channel's width (6.48 um) more on its west side, where its pins face, so
+the gaps beside it are 25.6 um on the west and 19.1 um on the east. Each lane's logic
 then fills the column above its own weight bank, and the activation bank's read
 data fans out across all lanes from the middle.
 
-The two pin channels are 6.48 um wide. Each carries the 278 pin wires of its two
+The two pin channels are planned 6.48 um wide and come out 6.50 um (A) and 6.45 um (B)
+once the macros are placed. Each carries the 278 pin wires of its two
 banks up to the logic, on M3 and M5 (about 180 and 135 tracks), and the banks'
 own obstructions stop at M4, so wires may also run over the macros on M5 and M6.
 Rows keep 3.3 um from the sides of a macro, so the pin channels get no rows at all:
@@ -171,10 +173,13 @@ behind the buffer runs north to south alone. A net with more than one far load, 
 as the scan enable, first gets a buffer among its far loads, for design repair to
 build their tree from. Each span is kept from repair, whose rule on wire length would
 put repeaters back into the channels, and is routed on M7. The ECO stage then gives
-each span a repeater half way, over the horizontal channel, where the router's timer
-reads 150 ps or more at its far end, and repeats this in later rounds from 170 ps.
-The router's timer reads these slews about 1.7 times lower than sign-off, hence the
-low thresholds against the 320 ps limit.
+each span that crosses the horizontal channel a repeater half way, over that channel,
+where its far-end slew reaches 290 ps, and repeats this in up to three more rounds on
+the extracted layout. A span that ends at the channel and still reaches 290 ps gets a
+``BUFx24`` SLVT driver instead. The spans are timed on a model of sign-off's
+extraction, because on these long M7 wires the router's own extraction reads only
+about 0.6 of sign-off's far-end slew. The 30 ps left below the 320 ps limit cover the
+model's error of up to 5% and the neighbours that rerouting moves.
 
 Pins
 ~~~~
@@ -205,7 +210,7 @@ VDD and VSS bumps each lie on a 50 um grid on M9, and the two grids are 25 um ap
 in x and in y (VSS columns from x = 11.7 um, VDD columns from 36.7 um; VSS rows from
 y = 12.5 um, VDD rows from 37.5 um). Each bump is a 16 um pad. The grid is designed
 from a drop budget. Sign-off allows the cluster 1.8% of the 0.63 V supply at SS
-(11.3 mV) at the workload's power, 128 mW with the four tiles at 26.5 mW each. The
+(11.3 mV) at the workload's power, 128 mW with the four tiles at 26.6 mW each. The
 grid is laid out for 1% (6.3 mV), which leaves 44% of the limit as margin for
 placement changes and for the requirement's case, 1.25 times the full-rate FP4
 power with each SRAM at 1.5 mW. That 1% is shared as follows:
@@ -299,8 +304,9 @@ placement order, walking bands 5.4 um high in alternating directions.
   from ``pclk`` to ``clk``.
 
 A lockup latch is open while the clock of the flop before it is low, so it holds the
-shifted bit for half a cycle across the skew between the two trees. The chains are
-equal within one flop, well within the 2% of the requirement.
+shifted bit for half a cycle across the skew between the two trees. The chains come
+out within two flops of each other (2,707 to 2,709), well within the 2% of the
+requirement.
 
 Spare cells
 -----------

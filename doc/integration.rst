@@ -13,13 +13,17 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-This document describes release 1.2 (commit ``dc26852``): both levels give SIGNOFF PASS in
-``make signoff`` with the sign-off command's release bars, on one build from a clean
-checkout (*Release 1.2*). The figures below come from those runs and the own checks of
-that ``make signoff``, unless another run is named beside them. Release 1.2 adds spare
-cells to both levels and identification cells to the TAP, so that a late fix or a new
-IDCODE can be made in metal alone (section *Late changes in metal*); the function, the
-pins and the budgets are those of release 1.1. Limitations are listed at the end.
+This document describes the current build (run ``rtl_repair_2``). It was laid out from
+commit ``fce6976`` in a clean checkout and signed off at commit ``f77a0fe``, which adds
+only a timing exception of the shift mode. Both levels give SIGNOFF PASS in one
+``make signoff`` with ``--record``, and the own checks and production tests of that run
+pass on the same databases. The figures below are those of this build, unless another
+run is named beside them. The current build is not a release. Its sign-off ran without
+the release bars and left no release record, so release 1.2 (commit ``dc26852``)
+remains the last release. The tile's layout is that of release 1.2, and the cluster is
+laid out anew from the mended top RTL. Both levels carry spare cells and the TAP
+carries identification cells, so that a late fix or a new IDCODE can be made in metal
+alone (section *Late changes in metal*). Limitations are listed at the end.
 
 Hand-off files
 --------------
@@ -168,13 +172,13 @@ edges in y.
      - 36
      - 31.548
      - 89.628
-     - 1.658
+     - 1.659
    * - south
      - ``apb_pwdata[0]`` to ``apb_pwdata[31]``, ``apb_pwrite``
      - 33
      - 91.308
      - 144.396
-     - 1.658
+     - 1.659
    * - south
      - ``pclk``, ``presetn``
      - 2
@@ -186,7 +190,7 @@ edges in y.
      - 5
      - 152.124
      - 164.940
-     - 3.2
+     - 3.204
    * - south
      - ``scan_en``
      - 1
@@ -265,9 +269,11 @@ reading the straps from the routed DEF and the spacing from the technology LEF.
 the cluster in a small chip die, and lays 16 um Pad stripes along the bump rows with
 a macro grid that joins them to the cluster's M9. It fails if a port gets no via, if
 the M9 obstruction comes closer to a port than the spacing, or if a sign-off feed
-point lies on no port of its net. In its run on the committed view every port
-received a via array (598,080 V9 cuts on VDD and 768,960 on VSS), and all 1,152 feed
-points lay on their ports. Run on the abstract without the ports, the same check
+point lies on no port of its net. The check is not part of ``make signoff`` and was
+not run on the current build. Its run on the abstract of commit ``6746778``, which
+the current build writes again byte for byte from the same 1,152 feed points, gave
+every port a via array (598,080 V9 cuts on VDD and 768,960 on VSS) and found every
+feed point on its port. Run on the abstract without the ports, the same check
 fails, because the grid generator finds M9 blocked by the obstruction.
 
 The grid under the bumps is built by ``flow/power_mxu_cluster.tcl``:
@@ -335,13 +341,15 @@ Clocks
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. Every clock has 30 ps of
 setup and 8 ps of hold uncertainty in the constraints.
 
-``clk`` reaches the cluster's port registers 466 to 538 ps after its pin at SS (own
-targets check); its mean arrival at the registers is 503 ps at SS, 385 ps at TT and 319 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked about
-25 ps ahead of that mean at SS, which cuts the hold buffers at those inputs; every port register stays within 5% of the period (55.6 ps) of the mean at
-every corner, 37.5 ps at most (sign-off's ``clocks`` check). The budgets below still
+``clk`` reaches the cluster's port registers 483.8 to 535.8 ps after its pin at SS
+(own targets check). Its mean arrival at the registers is 507 ps at SS, 388 ps at TT
+and 320 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked
+about 25 ps ahead of that mean at SS, which cuts the hold buffers at those inputs.
+Every port register stays within 5% of the period (55.6 ps) of the mean at every
+corner, and 25.7 ps at most (sign-off's ``clocks`` check). The budgets below still
 count from the mean, and the cluster's Liberty views carry the registers' own
-arrivals. ``pclk`` and ``tck`` reach their registers at about
-73 and 66 ps at SS (sign-off's ``clocks`` check, rerun of commit ``c90dd98``).
+arrivals. ``pclk`` and ``tck`` reach their registers at about 69 and 63 ps at SS
+(sign-off's ``clocks`` check).
 
 Port budgets
 ------------
@@ -426,7 +434,8 @@ The equality is checked in simulation:
 
 Sign-off's ``bench`` check runs the cluster bench on the RTL, and its ``gatesim``
 check runs all twelve bench runs, ``passthru`` among them, on the synthesized and the
-final netlists; both passed in *Make signoff from a clean checkout*. No static check (timing or layout) compares the latency of the bits. ``scripts/check_floorplan.py`` checks only that
+final netlists. Both passed on the current build. No static check (timing or layout)
+compares the latency of the bits. ``scripts/check_floorplan.py`` checks only that
 each stage A flop stands at the west edge and each stage B flop at the east edge,
 beside its pins.
 
@@ -512,8 +521,8 @@ their place in its JTAG chain. The part number and bit 0 are fixed in the base l
 and reply registers from loading, so no flop captures a word from the other clock
 and a capture needs no mask for the crossings. The bridge takes ``scan_mode``
 through two-flop synchronizers that are on no chain, so they hold it while the
-chains shift and capture. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and hold 2,699 to
-2,701 flops each (*Own checks on the final netlists*). The sequences for test-mode
+chains shift and capture. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``
+and hold 2,707 to 2,709 flops each (own scan check). The sequences for test-mode
 entry, scan, MBIST and the TAP checks, with their expected results, are in the
 *Production test hand-off*, sections *Test-mode entry and scan*, *MBIST* and
 *TAP registers*. Keep ``scan_en`` low in functional operation.
@@ -535,14 +544,14 @@ cluster), over its steady window from 3,797.3 to 6,074.7 ns.
      - drop per rail
      - limit
    * - workload, sign-off
-     - 127.3 mW (21.11 mW in the top)
+     - 127.85 mW (21.64 mW in the top)
      - 26.55 mW
      - cluster VDD 0.85%, VSS 0.97%; tile 0.29%
      - cluster 1.8%, tile 0.6%
    * - 1.25 x full-rate FP4, each SRAM at 1.5 mW, own drop check
-     - 145.54 mW
+     - 146.09 mW
      - 31.16 mW
-     - cluster VDD 0.78%, VSS 0.52%; tile 0.41%; together VDD 1.20%, VSS 0.94%
+     - cluster VDD 0.77%, VSS 0.49%; tile 0.41%; together VDD 1.18%, VSS 0.91%
      - cluster 2.25%, tile 0.75%, together 3%
 
 Both analyses feed each bump at the same points: three along each M9 strap under its
@@ -557,21 +566,22 @@ Timing and size
    * - figure
      - value
    * - cluster setup, every mode at SS
-     - +104.6 ps
+     - +43.7 ps
    * - cluster hold, every mode at FF
-     - +7.9 ps
+     - +10.8 ps
    * - flat timing across tiles and top, every mode
-     - setup +58.2 ps, hold +3.2 ps
+     - setup +38.8 ps, hold +1.9 ps
    * - tile setup and hold, routed
      - +58.7 ps, +8.9 ps
    * - clock-pin slew at TT, cluster and tile
-     - 36.9 ps and 47.9 ps (limit 60 ps)
+     - 36.4 ps and 47.9 ps (limit 60 ps)
    * - routed cells
-     - 26,179 in the top, 50,282 a tile (without tap and fill cells, spares included)
+     - 28,886 in the top, 50,282 a tile (without tap and fill cells, spares included)
    * - SLVT share
-     - 3.9% of all cells
+     - 3.8% of all cells
    * - cluster routing
-     - 1 gcell edge of global overflow, no detailed routing violation
+     - 1 gcell edge of global overflow (on M5) in the route stage's global route, no
+       detailed routing violation
 
 Late changes in metal
 ---------------------
@@ -593,9 +603,7 @@ metal: the groups hold no flip-flop. Both levels were rehearsed on release 1.2
 Known limitations
 -----------------
 
-Nothing stands in ``signoff/pending``. The tile and the cluster each give SIGNOFF PASS
-in their release runs (*Release 1.2*), and the own checks and production tests pass on
-the same databases.
+Nothing stands in ``signoff/pending``.
 
 Noise. The router's noise cures are off at the cluster from the clock-tree stage on. In
 release 1.0 they sharpened every edge into or over the tiles to 71 ps, which no limit
@@ -604,33 +612,30 @@ nor a check of the project analyses glitch noise, so the spans over the tiles an
 long buses (pass-through, load stream, results) have not been checked for it, and the
 sign-off timing counts no crosstalk delay. ``make crosstalk-timing`` times the final
 cluster on the sign-off extraction with the router's crosstalk terms, where
-neighbours that switch in the same window delay late edges and hasten early ones:
-on release 1.2 the worst setup slack at SS falls from +104.6 to -183.6 ps, with 803
-endpoints below zero and the pass-through bus losing most, and the worst hold slack at
-FF from +7.7 to -8.1 ps at ``u_load.in_data[29]``, at 14 endpoints (release 1.1 read
--164.1 and -1.1 ps; release 1.0, with the cures on, -236.4 and +3.3 ps). These figures are the router's estimate, and no limit is set on them. If
-your sign-off counts crosstalk, expect the pass-through bus to fail setup.
+neighbours that switch in the same window delay late edges and hasten early ones.
+On the current build the worst setup slack at SS falls from +38.8 to -264.8 ps, with
+175 endpoints below zero. The pass-through bus loses most, and the worst endpoint is
+a load-stream input of a tile (``u_tile2/wr_data[19]``). The worst hold slack at FF
+falls from +10.6 to -2.7 ps at ``u_load.in_data[62]``, at 2 endpoints. These figures
+are the router's estimate, and no limit is set on them. If your sign-off counts
+crosstalk, expect the pass-through bus and the load stream into the tiles to fail
+setup.
 
 Other limitations:
 
-* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random. On release
-  1.1 a further draw (``--seed 2``) also passed (*Release 1.1*), and on release 1.0
-  three (``--seed 2`` to ``4``, *Release 1.0*). How far the draws overlap was not
-  counted, and the other windows have not been checked.
-* Hold buffers: 2,392 in the top (2,091 in release 1.1), 987 of them on
-  ``pt_in_data``, whose registers take about four a bit even when clocked 25 ps ahead
+* Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random. The other
+  windows of the current layout have not been checked.
+* Hold buffers: 3,908 in the top (``make cell-classes``), 1,910 of them on
+  ``pt_in_data``, whose registers take about 7.5 a bit even when clocked 25 ps ahead
   of the mean.
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.
 * All 512 copies answer with the same IDCODE, 0x14D58001, whose manufacturer field is
   0x000 until the chip sets it in metal (section *Test modes*); the chip's test tells
   copies apart by their place in its JTAG chain.
-* Global routing of the cluster leaves 1 gcell edge on M5 with more wires than free
-  tracks; detailed routing resolves it with no violation.
 * ``res_data`` and ``pt_out_*`` are not reset. In scan shift the pass-through bus
   carries scan data instead of the neighbor's.
 * APB write data bits 31 to 25 are not stored by any register.
 * The cells exceed the estimates of about 26,000 a tile and 14,000 in the top:
-  45,246 and 17,226 as sign-off counts the synthesized netlists of release 1.0. The
-  reason is given by unit in *Synthesis of both levels*, whose own count of an
-  earlier synthesis (17,234 in the top) also counted the 4 tiles and 4 SRAMs.
+  45,246 and 17,664 as sign-off counts the synthesized netlists of the current build.
+  The reason is given by unit in *Synthesis of both levels*.

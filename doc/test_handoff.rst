@@ -135,7 +135,7 @@ Chain order file
 The file starts with comment lines (``#``). One summary line per chain gives
 its counts::
 
-   # chain 7: 2701 flops, 1 lockup latches, 54 inverters
+   # chain 7: 2709 flops, 1 lockup latches, 56 inverters
 
 Every other line is one cell of a chain, in shift order from ``scan_in[c]``:
 
@@ -293,8 +293,8 @@ report or time-out.
 default the final stage of each level, and ``TEST_OUT`` the output folder.
 Each run leaves its log and a ``result.json`` in a folder of its own.
 
-On the final netlists (``9_eco`` of both levels) with the
-behavioral SRAM model, the runs gave:
+On the final netlists of the current build (``9_eco`` of both levels, run
+``rtl_repair_2``) with the behavioral SRAM model, the runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -305,11 +305,11 @@ behavioral SRAM model, the runs gave:
      - IDCODE 0x14D5_8001 in all four reads, capture 0101, BYPASS one bit
    * - MBIST
      - 24 flags 0, done captured 3,453 ``clk`` cycles after the update of
-       start at a poll every 1,116 cycles, SRAM accesses from cycle 16 to
-       2,578 in all 24 together
+       start at a poll every 1,116 cycles, SRAM accesses from cycle 6 to
+       2,568 in all 24 together
    * - MBIST with a stuck cell
      - flag 7 (tile 1, lane 2 weight bank) alone, and flag 21 (top
        activation buffer 1) alone
    * - scan
-     - 16 chains of 2,699 to 2,701 flops, each equal to the chain order file
+     - 16 chains of 2,707 to 2,709 flops, each equal to the chain order file
        by both measurements, no SRAM access
