@@ -145,9 +145,11 @@ A flop's clock-to-output and setup take about 120 ps at SS with its derate, and 
 uncertainty takes 30 ps, which leaves about 960 ps of wire and buffers for the whole
 path. The longest wire on the cluster side is the hop from a band register to the
 tile's I/O edge, at most the band depth of about 50 um, plus the repeaters of the
-south tiles' links in the horizontal channel. The longest on the tile side runs from
-a pin to its landing flop along the I/O edge, under 20 um. Neither side needs more
-than a third of the period, so the period is split evenly:
+south tiles' links in the horizontal channel. On the tile side most inputs land on a
+flop within 20 um of their pin along the I/O edge. The longest is the broadcast
+activation word (``act_data``), whose register stands beside the activation bank, up
+to about 135 um from its pin. Neither side needs more than a third of the period, so
+the period is split evenly:
 
 * every tile input has an input delay of 0.5 x 1,111 = 555 ps;
 * every tile output has an output delay of 555 ps.
