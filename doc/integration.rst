@@ -13,17 +13,18 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-This document describes the current build (run ``rtl_repair_2``). It was laid out from
-commit ``fce6976`` in a clean checkout and signed off at commit ``f77a0fe``, which adds
-only a timing exception of the shift mode. Both levels give SIGNOFF PASS in one
-``make signoff`` with ``--record``, and the own checks and production tests of that run
-pass on the same databases. The figures below are those of this build, unless another
-run is named beside them. The current build is not a release. Its sign-off ran without
-the release bars and left no release record, so release 1.2 (commit ``dc26852``)
-remains the last release. The tile's layout is that of release 1.2, and the cluster is
-laid out anew from the mended top RTL. Both levels carry spare cells and the TAP
-carries identification cells, so that a late fix or a new IDCODE can be made in metal
-alone (section *Late changes in metal*). Limitations are listed at the end.
+This document describes the current build (run ``rtl_repair_2``, *Second RTL repair
+after release 1.2*). It was laid out from commit ``fce6976`` in a clean checkout and
+signed off at commit ``f77a0fe``, which adds only a timing exception of the shift
+mode. Both levels give SIGNOFF PASS in one ``make signoff`` with ``--record``, and the
+own checks and production tests of that run pass on the same databases. The figures
+below are those of this build, unless another run is named beside them. The current
+build is not a release. Its sign-off ran without the release bars and left no release
+record, so release 1.2 (commit ``dc26852``) remains the last release. The tile's
+layout is that of release 1.2, and the cluster is laid out anew from the mended top
+RTL. Both levels carry spare cells and the TAP carries identification cells, so that a
+late fix or a new IDCODE can be made in metal alone (section *Late changes in metal*).
+Limitations are listed at the end.
 
 Hand-off files
 --------------
@@ -614,7 +615,8 @@ sign-off timing counts no crosstalk delay. ``make crosstalk-timing`` times the f
 cluster on the sign-off extraction with the router's crosstalk terms, where
 neighbours that switch in the same window delay late edges and hasten early ones.
 On the current build the worst setup slack at SS falls from +38.8 to -264.8 ps, with
-175 endpoints below zero. The pass-through bus loses most, and the worst endpoint is
+169 endpoints below zero in the functional mode and 175 in scan capture. The
+pass-through bus loses most, and the worst endpoint is
 a load-stream input of a tile (``u_tile2/wr_data[19]``). The worst hold slack at FF
 falls from +10.6 to -2.7 ps at ``u_load.in_data[62]``, at 2 endpoints. These figures
 are the router's estimate, and no limit is set on them. If your sign-off counts
