@@ -132,3 +132,15 @@ of both levels 179 s). The layout steps ran two to four times faster than in the
 eighth run; the same layout stages had been built on this machine earlier in the
 day, and whether the router reused them was not checked. The early sign-off's
 exceptions check, which failed CI at ``b3a9415``, passed with 3 of 3 items.
+
+Tenth run
+---------
+
+At commit ``df4aa60``, the second RTL repair after release 1.2 with its records, in a
+fresh clone with an empty HOME, with no other run on the machine: ``6 passed, 0
+failed`` in 888 s (14.8 minutes). The test command set the time; its unit tests now
+include the scan-entry APB bench and the MBIST start sweep around the TAP's update
+edge at both lane counts. The layout group ended after 241 s (tile placed 17 s,
+equivalence 9 s, cluster placed 47 s, floorplan and scan targets 3 s, early sign-off of
+both levels 165 s); the early sign-off's exceptions check passed with 3 of 3 items,
+the new shift-mode exception included. Later commits change documents and records only.
