@@ -144,3 +144,12 @@ edge at both lane counts. The layout group ended after 241 s (tile placed 17 s,
 equivalence 9 s, cluster placed 47 s, floorplan and scan targets 3 s, early sign-off of
 both levels 165 s); the early sign-off's exceptions check passed with 3 of 3 items,
 the new shift-mode exception included. Later commits change documents and records only.
+
+Eleventh run
+------------
+
+At commit ``349cdbc``, after the README, the documents and the renamed make variables of
+the hand-off views, in a fresh clone with an empty HOME, with no other run on the
+machine: ``6 passed, 0 failed`` in 912 s (15.2 minutes). The layout group ended after
+254 s (tile placed 18 s, equivalence 9 s, cluster placed 50 s, floorplan and scan targets
+3 s, early sign-off of both levels 174 s).
