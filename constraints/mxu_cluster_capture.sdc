@@ -8,7 +8,9 @@ create_clock -name tck -period 40000 [get_ports tck]
 # The test setup flop drives scan_mode from its inverted output, so QN at 0 holds scan_mode at 1.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
-# The APB bridge's scan_mode synchronizers are off the chains and hold scan_mode at 1, so QN is 0.
+# The APB bridge's scan_mode synchronizers are scan flops. Every capture pattern loads all four with 1
+# (production test hand-off), and in capture each takes scan_mode or its first stage, both 1, so they
+# hold 1 and QN is 0.
 set_case_analysis 0 [get_pins {u_regs.u_bridge.u_scan_*_sync.q*/QN}]
 
 # APB bridge

@@ -8,7 +8,7 @@ create_clock -name tck -period 40000 [get_ports tck]
 # The test setup flop drives scan_mode from its inverted output, so QN at 1 holds scan_mode at 0.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {u_tap.scan_mode*/QN}]
-# The APB bridge's scan_mode synchronizers are off the chains and hold scan_mode at 0, so QN is 1.
+# With scan_mode at 0 and scan_en low, the APB bridge's scan_mode synchronizers hold 0, so QN is 1.
 set_case_analysis 1 [get_pins {u_regs.u_bridge.u_scan_*_sync.q*/QN}]
 
 # APB bridge

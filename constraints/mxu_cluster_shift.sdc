@@ -9,8 +9,7 @@ create_clock -name tck -period 40000 [get_ports tck]
 # The test setup flop drives scan_mode from its inverted output, so QN at 0 holds scan_mode at 1.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
-# The APB bridge's scan_mode synchronizers are off the chains and hold scan_mode at 1, so QN is 0.
-set_case_analysis 0 [get_pins {u_regs.u_bridge.u_scan_*_sync.q*/QN}]
+# The APB bridge's scan_mode synchronizers shift with their chains, so their outputs are not set.
 
 # APB bridge
 # The request level crosses from pclk to clk only under the handshake, in functional operation. While

@@ -13,15 +13,14 @@ if {$scan_enable eq "NULL"} {
 # Replace each DFFHQN by the SDFH of the same drive and threshold, in the same place and region
 # group. SDFH has the same QN polarity in functional mode, so the logic around it stays; in shift
 # mode it stores the inverse of SI.
-# The TAP runs on tck and stays off the chains. So do the APB bridge's scan_mode synchronizers,
-# which must hold scan_mode while the chains shift and capture.
+# The TAP runs on tck and stays off the chains
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
         continue
     }
-    if {[string match {u_tap.*} [$inst getName]] || [string match {u_regs.u_bridge.u_scan_*} [$inst getName]]} {
+    if {[string match {u_tap.*} [$inst getName]]} {
         continue
     }
     set name [$inst getName]

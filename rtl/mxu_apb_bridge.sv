@@ -41,9 +41,8 @@ module mxu_apb_bridge (
   logic        reply_error;
 
   // Bring scan_mode into each clock before it gates the handshake, so that
-  // every flop on one side sees the same value. The four flops stay off the
-  // chains, so they hold scan_mode through shift and capture, where the test
-  // modes' constraints set their outputs.
+  // every flop on one side sees the same value. The four flops are on the
+  // chains; capture patterns load them with 1, and in capture they keep it.
   sync_2ff u_scan_pclk_sync (
     .clk(pclk),
     .d  (scan_mode),
@@ -62,11 +61,11 @@ module mxu_apb_bridge (
   // not in the cycle in which the previous access ends.
   assign take_access = apb_psel && apb_penable && !request && !acknowledge_sync && !apb_pready;
 
-  // Answer only outside scan mode. In scan mode the synchronizer outputs come
-  // from the chains, so the clk-side reply stays out of the pclk flops, and
-  // apb_pready, apb_pslverr and apb_prdata wait together. The request stays
-  // up until the answer, so the core side neither drops the access nor takes
-  // it a second time.
+  // Answer only outside scan mode. In capture the handshake synchronizers'
+  // outputs come from the chains, so this keeps the clk-side reply out of the
+  // pclk flops. apb_pready, apb_pslverr and apb_prdata wait together. The
+  // request stays up until the answer, so the core side neither drops the
+  // access nor takes it a second time.
   assign respond = request && acknowledge_sync && !scan_pclk;
 
   always_ff @(posedge pclk) begin

@@ -11,8 +11,6 @@ import tomllib
 PLATFORM = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-# flops that stay off the chains: the TAP's, on tck, and the APB bridge's scan_mode synchronizers
-OFF_CHAIN = re.compile(r"u_tap\.|u_regs\.u_bridge\.u_scan_")
 
 
 class Report:
@@ -342,13 +340,12 @@ def check_layers_and_chains(design, limits, report, settings, level, tile_chain=
     report.check(wanted in layers and layer_index(wanted) <= layer_index(top_layer),
                  f"placement routes {level} signals up to {wanted} (limit {top_layer})")
 
-    # Every flop but the TAP's and the bridge's scan_mode synchronizers is a scan flop
+    # Every flop but the TAP's is a scan flop
     components = design["components"]
     plain = [name for name, part in components.items()
-             if re.match(r"DFFHQN", part["master"]) and not OFF_CHAIN.match(name)]
+             if re.match(r"DFFHQN", part["master"]) and not name.startswith("u_tap.")]
     scan = [name for name, part in components.items() if part["master"].startswith("SDFH")]
-    report.check(not plain, f"{len(scan)} scan flops, {len(plain)} plain flops off the TAP and the "
-                 f"bridge's scan_mode synchronizers: {plain[:3]}")
+    report.check(not plain, f"{len(scan)} scan flops, {len(plain)} plain flops off the TAP: {plain[:3]}")
 
     # Chains, where stitched
     chains = 4 if level == "mxu_tile" else 16

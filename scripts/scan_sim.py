@@ -17,8 +17,6 @@ import netlist  # noqa: E402
 
 CHAINS = 16
 SPREAD_PCT = 2.0
-# flops that stay off the chains: the TAP's, on tck, and the APB bridge's scan_mode synchronizers
-OFF_CHAIN = re.compile(r"u_tap\.|u_regs\.u_bridge\.u_scan_")
 BODY = [0, 0, 1, 1]
 
 
@@ -49,7 +47,7 @@ def write_order(path, chains, sources):
 
 
 def flop_coverage(modules, chains):
-    """Flops off every chain, other than those meant to be, with the flat names that the chains use."""
+    """Flops off every chain, other than the TAP's, with the flat names that the chains use."""
     on_chain = {name for chain in chains for kind, _, name in chain["cells"] if kind == "flop"}
     flops = []
     tile_flops = [name for cell, name, _ in modules["mxu_tile"].instances if re.match(r"(SDF|DFF)", cell)]
@@ -58,9 +56,9 @@ def flop_coverage(modules, chains):
             flops.append(name)
         elif cell == "mxu_tile":
             flops += [f"{name}/{flop}" for flop in tile_flops]
-    kept_off = [name for name in flops if OFF_CHAIN.match(name)]
-    missing = [name for name in flops if name not in on_chain and not OFF_CHAIN.match(name)]
-    return len(flops), len(kept_off), missing
+    tap = [name for name in flops if name.startswith("u_tap.")]
+    missing = [name for name in flops if name not in on_chain and not name.startswith("u_tap.")]
+    return len(flops), len(tap), missing
 
 
 def run_simulation(command, log_path, cycles):
@@ -134,9 +132,8 @@ def main():
         order = pathlib.Path(args.order) if args.order else out / "scan_chains.txt"
         write_order(order, chains, [args.cluster, args.tile])
         print(f"scan_sim: chain order written to {order}", flush=True)
-        total, kept_off, missing = flop_coverage(modules, chains)
-        print(f"scan_sim: {total} flops, {kept_off} in the TAP and the bridge's scan_mode synchronizers, "
-              f"{len(missing)} others off the chains", flush=True)
+        total, tap, missing = flop_coverage(modules, chains)
+        print(f"scan_sim: {total} flops, {tap} in the TAP, {len(missing)} others off the chains", flush=True)
         if missing:
             failures.append(f"{len(missing)} flops on no chain, first {missing[:3]}")
 
