@@ -545,7 +545,7 @@ bank, buffer or stream.
        has been idle for eight ``clk`` cycles, START and ``LD_DESC`` writes
        are refused and ``ld_ready`` is low until the run ends. With the cluster
        idle, this holds for an access that the core performs from the
-       eleventh ``clk`` cycle after the falling ``tck`` edge in Update-DR that
+       twelfth ``clk`` cycle after the falling ``tck`` edge in Update-DR that
        updates the start bit. An update of the start bit to 0 does not
        withdraw a request that the controller has taken.
    * - MBIST run with vectors in the activation buffers

@@ -465,10 +465,11 @@ Test setup. The TESTSETUP register drives ``scan_mode``, which holds every SRAM
 chip enable low and stops the APB bridge from passing an access to the core or
 answering one. Clock gates' test enables are tied to ``scan_en``.
 
-MBIST. One March C- controller drives all 24 SRAMs in parallel through a
-broadcast command bus, with a compare stage and sticky fail flag beside each
-SRAM. The sequence is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
-up(r0) over 256 addresses, with all-zero and all-one words. It starts once the
+MBIST. One March C- controller drives every SRAM, 4(L+1) + 4 of them with
+L = ``LANES`` (24 with four lanes), in parallel through a broadcast command bus,
+with a compare stage and sticky fail flag beside each SRAM. The sequence is
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0) over 256
+addresses, with all-zero and all-one words. It starts once the
 cluster is idle (no job, no armed descriptor, no result waiting to be sent).
 Which START and ``LD_DESC`` writes are refused while a run waits or runs is
 given once, in the *MXU cluster interface*, section *Where requests meet*.

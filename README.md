@@ -248,10 +248,6 @@ Open, each with its figure and reason:
   (`runs/mutant_survivors.rst`).
 - The mended RTL is not a release: it has no `--release` run, no release record and
   no hand-off manifest of its own.
-- The interface's count of eleven `clk` cycles from the falling `tck` edge in
-  Update-DR to the first refused START or `LD_DESC` is the simulated one (the MBIST
-  start sweep, at three phases of that edge against `clk`). In silicon the start
-  request's synchronizer can resolve a cycle late, which makes it the twelfth.
 - The TAP's own unit bench checks the falling-edge updates with four lanes only. With
   five lanes only the start bit's update is checked, by the cluster's MBIST start
   sweep; the instruction's and TESTSETUP's are not.
