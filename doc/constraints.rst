@@ -55,8 +55,12 @@ Modes
 and ``scan_mode`` are ports. At the cluster, ``scan_mode`` is the TESTSETUP bit of
 the TAP, so the case analysis sits on the inverted output (``QN``) of that flop
 with the inverted value. The APB bridge takes ``scan_mode`` into ``pclk`` and
-``clk`` through two-flop synchronizers that stay off the chains, so they hold
-``scan_mode`` in shift and capture, and each mode sets their ``QN`` outputs as well.
+``clk`` through two-flop synchronizers, whose four flops are on the chains. The
+functional and MBIST modes set their ``QN`` outputs high, since the flops hold 0
+there. The capture mode sets them low: every capture pattern loads the four flops
+with 1 (*Production test hand-off*, section *Test-mode entry and scan*), and in
+capture their data inputs are ``scan_mode`` and the first stage, both 1, so they
+keep it. The shift mode leaves them free, because they shift.
 
 The layout mode is the one that placement and repair read. It leaves the test pins
 free, so that shift and capture paths are repaired at the core period together with

@@ -521,8 +521,9 @@ their place in its JTAG chain. The part number and bit 0 are fixed in the base l
 ``scan_mode`` holds every SRAM chip enable low and stops the APB bridge's command
 and reply registers from loading, so no flop captures a word from the other clock
 and a capture needs no mask for the crossings. The bridge takes ``scan_mode``
-through two-flop synchronizers that are on no chain, so they hold it while the
-chains shift and capture. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``
+through two-flop synchronizers whose four flops are on the chains; every capture
+pattern loads them with 1 (*Production test hand-off*, section *Test-mode entry
+and scan*), and they keep it through capture. The 16 chains run from ``scan_in[c]`` to ``scan_out[c]``
 and hold 2,707 to 2,709 flops each (own scan check). The sequences for test-mode
 entry, scan, MBIST and the TAP checks, with their expected results, are in the
 *Production test hand-off*, sections *Test-mode entry and scan*, *MBIST* and

@@ -492,7 +492,8 @@ Scan
 ~~~~
 
 Set TESTSETUP bit 0 before scan. ``scan_mode`` holds every SRAM chip enable
-low, and APB accesses wait while it is set. Chain c runs from
+low. APB accesses wait while it is set, until the chains shift: a shift loads
+every flop outside the TAP, the APB bridge's among them. Chain c runs from
 ``scan_in[c]`` to ``scan_out[c]``. With ``scan_en`` high the chains shift on
 every rising edge of ``clk``. Keep ``scan_en`` low in functional operation.
 

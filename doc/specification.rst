@@ -454,8 +454,7 @@ cluster except scan shift.
 Test
 ----
 
-Scan. Every flop except those clocked by ``tck`` and the four that bring
-``scan_mode`` into the APB bridge is a mux-D scan flop on one of
+Scan. Every flop except those clocked by ``tck`` is a mux-D scan flop on one of
 16 chains. Chain c runs from ``scan_in[c]`` through a placement-ordered segment
 of the top, then segment c mod 4 of tile c/4, to ``scan_out[c]``. In shift mode
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. A lockup latch sits

@@ -118,10 +118,16 @@ test mode as follows:
 #. Raise ``scan_en`` and shift.
 
 The TAP flops are clocked by ``tck`` and are on no chain, so ``scan_mode``
-holds while you shift. The APB bridge's ``scan_mode`` synchronizers, also on no
-chain, take the new value on the second ``pclk`` and ``clk`` edges after the
-update, long before the second scan ends, and hold it while you shift. To leave test mode, lower ``scan_en`` and scan 0x00
-into TESTSETUP. ``trst_n`` and Test-Logic-Reset clear it as well.
+holds while you shift. The APB bridge takes ``scan_mode`` through two two-flop
+synchronizers, ``u_regs.u_bridge.u_scan_pclk_sync`` on ``pclk`` and
+``u_regs.u_bridge.u_scan_clk_sync`` on ``clk``, which take the new value on the
+second ``pclk`` and ``clk`` edges after the update, long before the second scan
+ends. Their four flops are on the chains. Every capture pattern must load all
+four with 1 (``scan_mode`` set; ``QN`` low in the netlist). In capture they then
+keep 1, the bridge neither passes an access to the core nor answers one, and no
+flop captures a word from the other clock; the capture constraints rest on this
+rule. To leave test mode, lower ``scan_en`` and scan 0x00 into TESTSETUP.
+``trst_n`` and Test-Logic-Reset clear it as well.
 
 Chain c has N flops, as given in the chain order file, and ``scan_out[c]``
 shows the bit that was on ``scan_in[c]`` N cycles before. The lockup latches
