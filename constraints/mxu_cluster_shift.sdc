@@ -12,10 +12,10 @@ set_case_analysis 0 [get_pins {u_tap.scan_mode*/QN}]
 # The APB bridge's scan_mode synchronizers shift with their chains, so their outputs are not set.
 
 # APB bridge
-# The request level crosses from pclk to clk only under the handshake, in functional operation. While
-# shifting, the first stage of its synchronizer takes its chain input, so its data input keeps no hold
-# check from pclk; the chains keep theirs.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_bridge.u_request_sync.stage1*/D}]
+# The request level and the held access cross from pclk to clk only under the handshake, in functional
+# operation. While shifting, the first stage of the request synchronizer and the command register take
+# their chain inputs, so their data inputs keep no hold check from pclk; the chains keep theirs.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_bridge.u_request_sync.stage1*/D u_regs.u_bridge.command_write*/D u_regs.u_bridge.command_addr*/D u_regs.u_bridge.command_wdata*/D}]
 
 # Scan ports take 4 ns of the 10 ns shift period
 set scan_share 0.4

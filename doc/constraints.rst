@@ -176,21 +176,22 @@ files. The table lists them all.
    * - exception
      - modes
      - reason
-   * - ``set_case_analysis`` on ``scan_en``, ``scan_mode`` and the APB bridge's
-       ``scan_mode`` synchronizers
-     - sign-off modes
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``, and on the APB
+       bridge's ``scan_mode`` synchronizers
+     - sign-off modes, the synchronizers in all but shift
      - selects the mode
    * - ``set_max_delay 1111 -ignore_clock_latency`` and ``set_false_path -hold``
        between ``pclk`` and ``clk``
      - all but shift
      - the APB bridge crosses by a four-phase level handshake through two-flop
        synchronizers
-   * - ``set_false_path -hold`` from ``pclk`` to the data input of the first stage
-       of the bridge's request synchronizer
+   * - ``set_false_path -hold`` from ``pclk`` to the data inputs of the first stage
+       of the bridge's request synchronizer and of its command register
+       (``command_write``, ``command_addr``, ``command_wdata``)
      - shift
-     - ``clk`` and ``pclk`` are timed as one clock while shifting, and that flop then
-       takes its chain input, so its data input crosses only under the handshake in
-       functional operation; the chains keep their hold check
+     - ``clk`` and ``pclk`` are timed as one clock while shifting, and those flops
+       then take their chain inputs, so their data inputs cross only under the
+       handshake in functional operation; the chains keep their hold check
    * - the same between ``tck`` and ``clk``
      - all
      - MBIST start, done, running and the fail flags cross by a level handshake
