@@ -8,19 +8,19 @@ mxu_cluster,bench_int8_macs_per_cycle,64
 mxu_cluster,bench_mbist_cycles,2806
 mxu_cluster,bench_steady_from_ns,3797.3
 mxu_cluster,bench_steady_to_ns,6074.7
-mxu_cluster,cell_area_um2,4435
+mxu_cluster,cell_area_um2,4427.3
 mxu_cluster,core_area_um2,119859
 mxu_cluster,die_area_um2,119859
-mxu_cluster,excepted_endpoints,957
-mxu_cluster,exceptions,31
-mxu_cluster,hold_slack_ns,0.010842
+mxu_cluster,excepted_endpoints,995
+mxu_cluster,exceptions,30
+mxu_cluster,hold_slack_ns,0.011351
 mxu_cluster,max_delays_ns,1.111
 mxu_cluster,period_ns,1.111
-mxu_cluster,power_mw,127.85
-mxu_cluster,setup_slack_ns,0.043693
+mxu_cluster,power_mw,127.69
+mxu_cluster,setup_slack_ns,0.074956
 mxu_cluster,synth_cells,17664
-mxu_cluster,timed_endpoints,54942
-mxu_cluster,wire_length_um,727679
+mxu_cluster,timed_endpoints,54987
+mxu_cluster,wire_length_um,742913
 mxu_tile,bench_cycles,5888
 mxu_tile,bench_fp4_macs_per_cycle,256
 mxu_tile,bench_fp6_macs_per_cycle,160

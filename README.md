@@ -17,17 +17,22 @@ that fails on the RTL before its mend and passes now with both `LANES` = 4 and 5
 records of runs `rtl_repair` and `rtl_repair_2` (`runs/`) give the faults, causes and
 tests. The tile's RTL did not change, and its layout and views are still release 1.2's.
 
-Both levels were laid out again from a clean checkout and signed off by one `make
-signoff SIGNOFF_ARGS=--record` at commit `f77a0fe`: `SIGNOFF PASS mxu_tile: 29 passed`
-and `SIGNOFF PASS mxu_cluster: 30 passed` (both runs with `--record`, so their
-`record` checks were not applicable), with the own checks and the production tests on
-the final netlists passing. A first `make signoff` of the same layout, at `fce6976`,
-failed the cluster's slack check and the flat timing on one shift-mode hold path into
-the bridge's request synchronizer; `f77a0fe` adds the shift-mode exception for it. The
-layout and sign-off figures in this README are of that build, except where a line names
-an earlier run. The crossings check passes in the functional, capture and MBIST modes
-with no waiver (it does not search shift). Later commits change documents, tests and
-records only, and the make rules of the own checks' tile views.
+Every flop except the TAP's is on a scan chain, the four flops of the APB bridge's
+`scan_mode` synchronizers included (run `scan_sync_chains`, `runs/scan_sync_chains.rst`).
+Every capture pattern must load those four with 1, which keeps the bridge stopped in
+capture (*Production test hand-off*, section *Test-mode entry and scan*).
+
+The cluster was laid out again from a clean checkout at commit `26e8525` (the tile's
+layout came out unchanged), and both levels were signed off by one `make signoff
+SIGNOFF_ARGS=--record` at commit `4a0b442`: `SIGNOFF PASS mxu_tile: 29 passed` and
+`SIGNOFF PASS mxu_cluster: 30 passed` (both runs with `--record`, so their `record`
+checks were not applicable), with the own checks and the production tests on the final
+netlists passing. A first `make signoff` of the same layout, at `4f8a9dc`, failed the
+cluster's slack check and the flat timing on 38 shift-mode hold paths into the bridge's
+command register; `4a0b442` widens the shift-mode exception to them. The layout and
+sign-off figures in this README are of that build, except where a line names an earlier
+run. The crossings check passes in the functional, capture and MBIST modes with no
+waiver (it does not search shift). Later commits change documents and records only.
 
 The scripts and patches of the logic ECO flow (`make eco-tile`, `make eco-cluster`,
 `flow/logic_eco*.tcl`, `rehearsals/`, `signoff/*_eco.toml`, `tests/eco/`) work on the
@@ -121,28 +126,30 @@ RELEASE_RECORD=runs/release_1.1.csv RELEASE_RUNS="mxu_tile=DIR mxu_cluster=DIR"`
 | --- | --- | --- | --- |
 | products per cycle, FP8 / FP6 / FP4 / INT4 / INT8 | 128 / 160 / 256 / 256 / 64 | 128 / 160 / 256 / 256 / 64 | bench `formats`, `workload` |
 | products per cycle at passes of exactly `LANES` cycles, FP8 and INT8 | 128 and 64 (160 with five lanes) | 128.0 and 64.0 (160.0 with five lanes) | `make -C tests/topdata seq-rate` |
-| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `rtl_repair_2` |
-| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `rtl_repair_2` |
-| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `rtl_repair_2` |
-| cluster setup at SS and hold at FF, every mode | slack >= 0 | +43.7 ps (`u_passthru.stage_a_data[203]` to the lockup latch of chain 12 into tile 3), +10.8 ps | `rtl_repair_2` |
-| flat timing across the levels, every mode | slack >= 0 | setup +38.8 ps, hold +1.9 ps | `rtl_repair_2` |
-| slew limit | 320 ps | tile 198.7 ps, cluster 303.6 ps | `rtl_repair_2` |
-| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 36.4 ps | `rtl_repair_2` |
-| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.77%, VSS 0.49%; together 1.18% and 0.91% | `rtl_repair_2` |
-| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `rtl_repair_2` |
-| cluster routing | no overflow, no violation | 1 gcell edge of global overflow, on M5 (not met; 1 in release 1.2, 22 in `rtl_repair`), no detailed-routing violation | `rtl_repair_2` |
-| SLVT share | at most 32% of cells | 3.8% of 230,014 cells (tile 4.2%, top 1.4%) | `rtl_repair_2` |
-| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `rtl_repair_2` |
-| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `rtl_repair_2` |
-| scan chains | 16, within 2% of the longest | 2,707 to 2,709 flops (0.07%), shifted on the final netlists, directly and through the TAP | `rtl_repair_2` |
-| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,664 in the top at synthesis; 50,282 and 28,886 routed, spares included | `rtl_repair_2` |
+| MBIST over 24 SRAMs | under 30,000 cycles | 2,806 cycles in the bench (polled, an upper bound); 3,453 through the TAP on the final netlists | bench `mbist`, `scan_sync_chains` |
+| IDCODE through the TAP, final netlist | reads correctly | 0x14D58001 after power-up, by instruction, after `trst_n` and after Test-Logic-Reset | `scan_sync_chains` |
+| tile setup at SS and hold at FF, 1.111 ns | slack >= 0 | +58.7 ps, +8.9 ps | `scan_sync_chains` |
+| cluster setup at SS and hold at FF, every mode | slack >= 0 | +75.0 ps (`ld_valid` to `u_load.beats_left[0]`), +11.4 ps | `scan_sync_chains` |
+| flat timing across the levels, every mode | slack >= 0 | setup +58.2 ps, hold +8.9 ps | `scan_sync_chains` |
+| slew limit | 320 ps | tile 198.7 ps, cluster 276.7 ps | `scan_sync_chains` |
+| clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 41.7 ps | `scan_sync_chains` |
+| static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.77%, VSS 0.49%; together 1.18% and 0.91% | `scan_sync_chains` |
+| sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `scan_sync_chains` |
+| cluster routing | no overflow, no violation | 1 gcell edge of global overflow (not met; the congestion table counts one on M4 and one on M5; 1 in `rtl_repair_2` and release 1.2), no detailed-routing violation | `scan_sync_chains` |
+| SLVT share | at most 32% of cells | 3.9% of 229,748 cells (tile 4.2%, top 1.8%) | `scan_sync_chains` |
+| tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `scan_sync_chains` |
+| cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `scan_sync_chains` |
+| flops on a chain | every flop except the TAP's | 43,387 flops in the final netlists, the 55 of the TAP alone off the chains; no plain flop outside the TAP in either placed level | `scan_sync_chains` |
+| scan chains | 16, within 2% of the longest | 2,707 to 2,709 flops (0.07%), shifted on the final netlists, directly and through the TAP | `scan_sync_chains` |
+| cells | about 26,000 a tile, 14,000 in the top | 45,246 a tile and 17,664 in the top at synthesis; 50,282 and 28,620 routed, spares included | `scan_sync_chains` |
 
 The figures come from the sign-off runs of both levels in `make signoff` on the build
-at commit `f77a0fe`, and the own checks and production tests of the same `make signoff`
-(run `rtl_repair_2`, `runs/rtl_repair_2.rst`). `runs/signoff.csv` holds the recorded
-figures, renewed at both levels by those runs (`--record`). The routed cell counts are
-those of the own targets check (standard cells, without the macros). The cluster's
-power at the workload is 127.9 mW (128.0 mW in `rtl_repair`, 127.32 mW in release 1.2).
+at commit `4a0b442`, and the own checks and production tests of the same `make signoff`
+(run `scan_sync_chains`, `runs/scan_sync_chains.rst`). `runs/signoff.csv` holds the
+recorded figures, renewed at both levels by those runs (`--record`). The routed cell
+counts are those of the own targets check (standard cells, without the macros). The
+cluster's power at the workload is 127.7 mW (127.9 mW in `rtl_repair_2`, 127.32 mW in
+release 1.2).
 
 ## What is closed and what is open
 
@@ -162,9 +169,12 @@ Closed:
   designed from a drop budget (`doc/floorplan.rst`), scan with lockup latches,
   placement with spare cells, clock tree, routing, an ECO stage, fill and GDS at both
   levels.
+- Full scan: every flop except the TAP's on one of the 16 chains, by the floorplan
+  check on both placed levels and the scan simulation on the final netlists.
 - Sign-off: SIGNOFF PASS at both levels in one `make signoff` from a clean checkout
-  on the build of the mended RTL (run `rtl_repair_2`; both runs renewed the record),
-  and before it in run `rtl_repair` and the release runs of 1.2, 1.1 and 1.0.
+  on the current build (run `scan_sync_chains`; both runs renewed the record), and
+  before it in runs `rtl_repair_2` and `rtl_repair` and the release runs of 1.2, 1.1
+  and 1.0.
 - Capture-mode crossings: sign-off's crossings check passes in capture as in the
   functional and MBIST modes (13 of 13), with no waiver; shift is not searched.
 - ECO capability: spare cells at both levels, identification cells for the IDCODE,
@@ -192,15 +202,17 @@ Open, each with its figure and reason:
   with about 4,800 buffers and 3,600 larger cells). Neither the sign-off command nor a
   check of the project analyses glitch noise on the spans over the tiles or the long
   buses, and sign-off's timing counts no crosstalk. With the router's crosstalk terms
-  (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +38.8
-  to -264.8 ps, with 169 endpoints below zero, the worst at the load stream's link into
-  tile 2 and many on the pass-through bus, and the worst hold slack at FF from +10.6 to
-  -2.7 ps with 2 endpoints below zero (run `rtl_repair`: +32.9 to -181.1 ps with 323
+  (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +67.4
+  to -137.0 ps, with 696 endpoints below zero, 612 of them in the result drain, and the
+  worst hold slack at FF from +11.3 to -4.9 ps with 2 endpoints below zero, in the
+  bridge's held write data (run `rtl_repair_2`: +38.8 to -264.8 ps with 169 endpoints,
+  and +10.6 to -2.7 ps; run `rtl_repair`: +32.9 to -181.1 ps with 323
   endpoints, and +11.7 to +2.2 ps; release 1.2: +104.6 to -183.6 ps
   with 803 endpoints, and +7.7 to -8.1 ps; release 1.1: -164.1 and -1.1 ps; release
   1.0, with the cures on: -236.4 and +3.3 ps). No limit is set on these estimates.
-- Setup repair in the top: 4,295 cells on this layout (`make cell-classes`; 4,724 in
-  run `rtl_repair`, 3,691 in release 1.2, 4,035 in release 1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
+- Setup repair in the top: 4,248 cells on this layout (`make cell-classes`; 4,295 in
+  run `rtl_repair_2`, 4,724 in run `rtl_repair`, 3,691 in release 1.2, 4,035 in release
+  1.1), mostly repeaters on the pass-through and the load stream, whose nets run about 130 to 210 um from a register to its one or two loads. Three attempts at its cause were
   judged at placement and after routing (`runs/cluster_setup_repair.rst`, commits on
   the branch `trials/setup-repair`): keeping none of the timing-driven placement's
   repair buffers cut repair cells at placement by 1,852 but moved the pass-through's
@@ -208,25 +220,27 @@ Open, each with its figure and reason:
   limit; a strong driver for each load-stream register and packing the pass-through
   flops missed the slew limit. None was taken.
 - Global routing of the cluster's route stage leaves 1 gcell edge with more wires
-  than free tracks, on M5 at (51.3, 30.8) um (1 in release 1.2, 22 in run
-  `rtl_repair`), and its detailed routing stayed between 259 and 340 faults for
-  about twenty passes before it cleared them without a retry (`runs/rtl_repair_2.rst`).
-  The gcell of
+  than free tracks (1 in run `rtl_repair_2` and release 1.2, 22 in run `rtl_repair`);
+  its final congestion table counts one edge on M4 at (140.2, 26.8) um and one on M5 at
+  (85.5, 29.6) um (`runs/scan_sync_chains.rst`). The gcell of
   releases 1.0 and 1.1 at a tile's clock pin had its cause found, the tree's
   double-spacing rule on the short hop into the pin beside the reset pin, and a fix
   (`3de920b`), but with the fix the ECO stage's detailed routing left 71 violations on
   the release layout, so it was taken back (`runs/cluster_setup_repair.rst`). Detailed
   routing resolves every edge with no violation, and sign-off's routing check passes.
-- Hold repair: 3,908 buffers in the top on this layout (`make cell-classes`), 1,910 of
-  them on `pt_in_data` to the pass-through, 7.5 a bit on average, and 685 on `ld_data`
-  (run `rtl_repair`: 4,413 and 2,304; release 1.2: 2,392 buffers, 987 on
-  `pt_in_data`; release 1.1: 2,091). The port registers are clocked 25 ps ahead of the
-  mean at SS, and the clock at them spreads over 51.9 ps (483.8 to 535.8 ps) against
-  the bound of 55.55 ps; why the pass-through's share is more than twice release
-  1.2's on these trees was not traced.
-- The top's clock insertion: 507 ps mean at the port registers at SS on this layout
-  (503 ps on release 1.2); in release 1.1 about 141 ps of its 508 ps went to match the
-  tiles' own insertion.
+- Hold repair: 3,839 buffers in the top on this layout (`make cell-classes`), 1,296 of
+  them on `pt_in_data` to the pass-through, 5.1 a bit on average, and 975 on paths
+  from `ld_data` into the load unit (run `rtl_repair_2`: 3,908 and 1,910; run `rtl_repair`: 4,413 and
+  2,304; release 1.2: 2,392 buffers, 987 on `pt_in_data`; release 1.1: 2,091). The
+  port registers are clocked 25 ps ahead of the mean at SS. Sign-off's port skew at
+  SS is 32.6 ps over its 1,371 port registers, against the bound of 55.55 ps; the own
+  flat timing, over all 1,389 registers that a port reaches, puts the clock at them
+  from 452.4 to 509.8 ps (57.4 ps apart), and which registers widen that spread was
+  not traced. Why the pass-through's share is larger than release 1.2's on these trees
+  was not traced either.
+- The top's clock insertion: 471 ps mean at sign-off's port registers at SS on this
+  layout (507 ps in run `rtl_repair_2`, 503 ps on release 1.2); in release 1.1 about 141 ps of
+  its 508 ps went to match the tiles' own insertion.
 - Cells: 45,246 a tile against about 26,000, and 17,664 in the top against about
   14,000 (sign-off's count of the synthesized netlists; 17,226 in release 1.2); the reason, by
   unit, is in `runs/synthesis.rst`.
