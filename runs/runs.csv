@@ -52,5 +52,5 @@ rtl_repair_2 tile,mxu_tile,sign-off passed in both make signoff runs (record ren
 rtl_repair_2 cluster first run,mxu_cluster,sign-off failed (slack: shift hold into the request synchronizer),0.044,0.000,-0.388,1 gcell edge,0,119860 die,28886,1.4,rtl_repair_2.rst
 rtl_repair_2 cluster,mxu_cluster,sign-off passed (record renewed),0.044,0.000,0.011,1 gcell edge,0,119860 die,28886,1.4,rtl_repair_2.rst
 scan_sync_chains tile,mxu_tile,sign-off passed in both make signoff runs (record renewed),0.059,0.000,0.009,none,0,20563 die,50282,4.2,scan_sync_chains.rst
-scan_sync_chains cluster first run,mxu_cluster,sign-off failed (slack: shift hold into the bridge's command register),0.075,0.000,-0.342,1 gcell edge,0,119860 die,28620,1.8,scan_sync_chains.rst
-scan_sync_chains cluster,mxu_cluster,sign-off passed (record renewed),0.075,0.000,0.011,1 gcell edge,0,119860 die,28620,1.8,scan_sync_chains.rst
+scan_sync_chains cluster first run,mxu_cluster,sign-off failed (slack: shift hold into the bridge's command register),0.075,0.000,-0.342,2 gcell edges,0,119860 die,28620,1.8,scan_sync_chains.rst
+scan_sync_chains cluster,mxu_cluster,sign-off passed (record renewed),0.075,0.000,0.011,2 gcell edges,0,119860 die,28620,1.8,scan_sync_chains.rst

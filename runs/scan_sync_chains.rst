@@ -67,10 +67,18 @@ folder in a cache that held run ``rtl_repair_2``'s build, at four threads:
 The tile's stages came out equal to its earlier layout, and its views are the committed
 files. The cluster's synthesis netlist is byte-identical to run ``rtl_repair_2``'s (the
 RTL changed in comments only); scan insertion and every later stage are new. Global
-routing left 1 gcell edge with more wires than free tracks, before and after the route
-stage's repair, as in run ``rtl_repair_2``; its final congestion table counts 2 edges,
-one on M4 at (140.2, 26.8) um and one on M5 at (85.5, 29.6) um, where run
-``rtl_repair_2``'s counted 1 on M5. Detailed routing ended with no violation.
+routing ended with an overflow of 2 tracks on 2 gcell edges in its final congestion
+table, one on M4 at (140.2, 26.8) um and one on M5 at (85.5, 29.6) um, where run
+``rtl_repair_2``'s had 1 on M5. The router counted 1 of them short of tracks, before
+and after the route stage's repair, as in run ``rtl_repair_2``. Detailed routing ended
+with no violation.
+
+.. code-block:: text
+
+   M4              750339        275653           36.74%             1 /  0 /  1
+   M5              769793         73607            9.56%             0 /  1 /  1
+   Total          5607880       1310008           23.36%             1 /  1 /  2
+   [WARNING GRT-9014] 1 gcell edges have more wires than free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +106,7 @@ one on M4 at (140.2, 26.8) um and one on M5 at (85.5, 29.6) um, where run
    * - global route, repaired
      - +60.1 ps
      - +11.8 ps
-     - 1,474 more hold buffers (1,328); 1 gcell edge over
+     - 1,474 more hold buffers (1,328); 2 gcell edges over (1)
    * - detailed route
      - +65.9 ps
      - +11.2 ps
@@ -194,8 +202,9 @@ Sign-off figures
 
 Both runs wrote their figures to ``runs/signoff.csv`` (``--record``). The crosstalk
 estimate (``make crosstalk-timing``, on the sign-off run's extraction) takes the worst
-setup at SS from +67.4 to -137.0 ps with 696 endpoints below zero, 612 of them in the
-result drain (its beat hold, the result port register and the result buffers' inputs),
+setup at SS from +67.4 to -137.0 ps with 696 endpoints below zero, 621 of them in the
+result drain (most in its beat hold, the result port register and the result buffers'
+inputs) and 15 on the pass-through bus,
 and the worst hold at FF from +11.3 to -4.9 ps with 2 endpoints below zero, both in the
 bridge's held write data from ``apb_pwdata`` (run
 ``rtl_repair_2``: +38.8 to -264.8 ps with 169 endpoints, and +10.6 to -2.7 ps with 2).

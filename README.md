@@ -135,7 +135,7 @@ RELEASE_RECORD=runs/release_1.1.csv RELEASE_RUNS="mxu_tile=DIR mxu_cluster=DIR"`
 | clock-pin slew at TT | 60 ps | tile 47.9 ps, cluster 41.7 ps | `scan_sync_chains` |
 | static drop, 1.25 x FP4 power, SRAMs at 1.5 mW | tile 0.75%, cluster 2.25%, 3% together | tile 0.41%; cluster VDD 0.77%, VSS 0.49%; together 1.18% and 0.91% | `scan_sync_chains` |
 | sign-off drop at the workload's power | tile 0.6%, cluster 1.8% | tile 0.29%; cluster VDD 0.85%, VSS 0.97% | `scan_sync_chains` |
-| cluster routing | no overflow, no violation | 1 gcell edge of global overflow (not met; the congestion table counts one on M4 and one on M5; 1 in `rtl_repair_2` and release 1.2), no detailed-routing violation | `scan_sync_chains` |
+| cluster routing | no overflow, no violation | 2 gcell edges of global overflow, one on M4 and one on M5 (not met; 1 in `rtl_repair_2` and release 1.2), no detailed-routing violation | `scan_sync_chains` |
 | SLVT share | at most 32% of cells | 3.9% of 229,748 cells (tile 4.2%, top 1.8%) | `scan_sync_chains` |
 | tile outline | at most 21,500 um2 (54%) | 20,562.7 um2; 50.9% at the floorplan, 56.6% routed | `scan_sync_chains` |
 | cluster channels | at most 10 um | 8.64 um vertical, 9.72 um horizontal | `scan_sync_chains` |
@@ -203,7 +203,7 @@ Open, each with its figure and reason:
   check of the project analyses glitch noise on the spans over the tiles or the long
   buses, and sign-off's timing counts no crosstalk. With the router's crosstalk terms
   (`make crosstalk-timing`), on this layout the worst setup slack at SS falls from +67.4
-  to -137.0 ps, with 696 endpoints below zero, 612 of them in the result drain, and the
+  to -137.0 ps, with 696 endpoints below zero, 621 of them in the result drain, and the
   worst hold slack at FF from +11.3 to -4.9 ps with 2 endpoints below zero, in the
   bridge's held write data (run `rtl_repair_2`: +38.8 to -264.8 ps with 169 endpoints,
   and +10.6 to -2.7 ps; run `rtl_repair`: +32.9 to -181.1 ps with 323
@@ -219,10 +219,11 @@ Open, each with its figure and reason:
   clock leaves late, added 1,221 hold buffers and ten clock pins over the 60 ps slew
   limit; a strong driver for each load-stream register and packing the pass-through
   flops missed the slew limit. None was taken.
-- Global routing of the cluster's route stage leaves 1 gcell edge with more wires
-  than free tracks (1 in run `rtl_repair_2` and release 1.2, 22 in run `rtl_repair`);
-  its final congestion table counts one edge on M4 at (140.2, 26.8) um and one on M5 at
-  (85.5, 29.6) um (`runs/scan_sync_chains.rst`). The gcell of
+- Global routing of the cluster's route stage ends with 2 gcell edges over in its final
+  congestion table, one on M4 at (140.2, 26.8) um and one on M5 at (85.5, 29.6) um (1 in
+  run `rtl_repair_2` and release 1.2, 22 in run `rtl_repair`). The router counts 1 of
+  them short of tracks, before and after the route stage's repair
+  (`runs/scan_sync_chains.rst`). The gcell of
   releases 1.0 and 1.1 at a tile's clock pin had its cause found, the tree's
   double-spacing rule on the short hop into the pin beside the reset pin, and a fix
   (`3de920b`), but with the fix the ECO stage's detailed routing left 71 violations on
