@@ -286,9 +286,8 @@ Synthesis maps every flop to ``DFFHQNx*``. After the floorplan,
 threshold and ties its ``SE`` to ``scan_en``. Both cells give the inverse of the
 stored value on ``QN``, so the functional logic is unchanged. While shifting, an
 ``SDFH`` stores the inverse of ``SI``, so each chain inverts its data once per flop,
-and the test patterns account for that. The TAP's flops run on ``tck`` and stay off
-the chains, as do the four flops of the APB bridge's ``scan_mode`` synchronizers,
-which must hold ``scan_mode`` while the chains shift and capture.
+and the test patterns account for that. Only the TAP's flops stay off the chains,
+because they run on ``tck`` and must hold ``scan_mode`` while the chains shift.
 
 After the first global placement, ``flow/scan_stitch.tcl`` stitches the chains in
 placement order, walking bands 5.4 um high in alternating directions.
@@ -369,7 +368,7 @@ its cells:
      - 6 in the tile's control (``u_ctrl``), 4 in the activation scale store
        (``u_act_scale``), 1 in each lane's weight scale store
    * - top
-     - 15
+     - 16
      - 2 each in the APB registers, the sequencer, the drain, the TAP and the MBIST
        controller
 

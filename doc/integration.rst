@@ -13,18 +13,18 @@ The function, the registers and the behaviour at the ports are given in the
 sequences are in the *Production test hand-off*. This document covers what you
 need to place the block, feed it and close timing around it.
 
-This document describes the current build (run ``rtl_repair_2``, *Second RTL repair
-after release 1.2*). It was laid out from commit ``fce6976`` in a clean checkout and
-signed off at commit ``f77a0fe``, which adds only a timing exception of the shift
-mode. Both levels give SIGNOFF PASS in one ``make signoff`` with ``--record``, and the
-own checks and production tests of that run pass on the same databases. The figures
-below are those of this build, unless another run is named beside them. The current
-build is not a release. Its sign-off ran without the release bars and left no release
-record, so release 1.2 (commit ``dc26852``) remains the last release. The tile's
-layout is that of release 1.2, and the cluster is laid out anew from the mended top
-RTL. Both levels carry spare cells and the TAP carries identification cells, so that a
-late fix or a new IDCODE can be made in metal alone (section *Late changes in metal*).
-Limitations are listed at the end.
+This document describes the current build (run ``scan_sync_chains``). It was laid out
+from commit ``26e8525`` in a clean checkout and signed off at commit ``4a0b442``,
+which adds only a timing exception of the shift mode. Both levels give SIGNOFF PASS in
+one ``make signoff`` with ``--record``, and the own checks and production tests of
+that run pass on the same databases. The figures below are those of this build, unless
+another run is named beside them. The current build is not a release. Its sign-off ran
+without the release bars and left no release record, so release 1.2 (commit
+``dc26852``) remains the last release. The tile's layout is that of release 1.2. The
+cluster is laid out anew, with every flop outside the TAP on the chains. Both levels
+carry spare cells and the TAP carries identification cells, so that a late fix or a
+new IDCODE can be made in metal alone (section *Late changes in metal*). Limitations
+are listed at the end.
 
 Hand-off files
 --------------
@@ -342,14 +342,14 @@ Clocks
 the tester drives ``clk`` and ``pclk`` at 10 ns in phase. Every clock has 30 ps of
 setup and 8 ps of hold uncertainty in the constraints.
 
-``clk`` reaches the cluster's port registers 483.8 to 535.8 ps after its pin at SS
-(own targets check). Its mean arrival at the registers is 507 ps at SS, 388 ps at TT
-and 320 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked
+``clk`` reaches the cluster's port registers 452.4 to 509.8 ps after its pin at SS
+(own targets check). Its mean arrival at the registers is 471 ps at SS, 361 ps at TT
+and 299 ps at FF. The registers behind ``pt_in_data`` and ``ld_data`` are clocked
 about 25 ps ahead of that mean at SS, which cuts the hold buffers at those inputs.
 Every port register stays within 5% of the period (55.6 ps) of the mean at every
-corner, and 25.7 ps at most (sign-off's ``clocks`` check). The budgets below still
+corner, and 34.2 ps at most (sign-off's ``clocks`` check). The budgets below still
 count from the mean, and the cluster's Liberty views carry the registers' own
-arrivals. ``pclk`` and ``tck`` reach their registers at about 69 and 63 ps at SS
+arrivals. ``pclk`` and ``tck`` reach their registers at about 87 and 61 ps at SS
 (sign-off's ``clocks`` check).
 
 Port budgets
@@ -359,8 +359,8 @@ The budgets are the outside share of each cycle, given in the constraint files a
 in the ``[[timing.port]]`` entries of the sign-off configuration. Every budget counts
 from the mean clock arrival at the cluster's registers (``at_mean_arrival`` of the
 sign-off command), not from the clock pin. Your side must therefore be clocked so
-that its registers see the edge when the cluster's registers do, about 0.5 ns after
-the edge at the cluster's ``clk`` pin. The budgets then hold as written.
+that its registers see the edge when the cluster's registers do, about 0.47 ns after
+the edge at the cluster's ``clk`` pin at SS. The budgets then hold as written.
 
 .. list-table:: Outside delay, maximum, for inputs and outputs alike
    :header-rows: 1
@@ -546,14 +546,14 @@ cluster), over its steady window from 3,797.3 to 6,074.7 ns.
      - drop per rail
      - limit
    * - workload, sign-off
-     - 127.85 mW (21.64 mW in the top)
+     - 127.69 mW (21.48 mW in the top)
      - 26.55 mW
      - cluster VDD 0.85%, VSS 0.97%; tile 0.29%
      - cluster 1.8%, tile 0.6%
    * - 1.25 x full-rate FP4, each SRAM at 1.5 mW, own drop check
-     - 146.09 mW
+     - 145.98 mW
      - 31.16 mW
-     - cluster VDD 0.77%, VSS 0.49%; tile 0.41%; together VDD 1.18%, VSS 0.91%
+     - cluster VDD 0.78%, VSS 0.50%; tile 0.41%; together VDD 1.19%, VSS 0.91%
      - cluster 2.25%, tile 0.75%, together 3%
 
 Both analyses feed each bump at the same points: three along each M9 strap under its
@@ -568,22 +568,22 @@ Timing and size
    * - figure
      - value
    * - cluster setup, every mode at SS
-     - +43.7 ps
+     - +75.0 ps
    * - cluster hold, every mode at FF
-     - +10.8 ps
+     - +11.4 ps
    * - flat timing across tiles and top, every mode
-     - setup +38.8 ps, hold +1.9 ps
+     - setup +58.2 ps, hold +8.9 ps
    * - tile setup and hold, routed
      - +58.7 ps, +8.9 ps
    * - clock-pin slew at TT, cluster and tile
-     - 36.4 ps and 47.9 ps (limit 60 ps)
+     - 41.7 ps and 47.9 ps (limit 60 ps)
    * - routed cells
-     - 28,886 in the top, 50,282 a tile (without tap and fill cells, spares included)
+     - 28,620 in the top, 50,282 a tile (without tap and fill cells, spares included)
    * - SLVT share
-     - 3.8% of all cells
+     - 3.9% of all cells
    * - cluster routing
-     - 1 gcell edge of global overflow (on M5) in the route stage's global route, no
-       detailed routing violation
+     - 2 gcell edges of global overflow (one on M4, one on M5) in the route stage's
+       final global route and 1 after timing repair, no detailed routing violation
 
 Late changes in metal
 ---------------------
@@ -615,21 +615,21 @@ long buses (pass-through, load stream, results) have not been checked for it, an
 sign-off timing counts no crosstalk delay. ``make crosstalk-timing`` times the final
 cluster on the sign-off extraction with the router's crosstalk terms, where
 neighbours that switch in the same window delay late edges and hasten early ones.
-On the current build the worst setup slack at SS falls from +38.8 to -264.8 ps, with
-169 endpoints below zero in the functional mode and 175 in scan capture. The
-pass-through bus loses most, and the worst endpoint is
-a load-stream input of a tile (``u_tile2/wr_data[19]``). The worst hold slack at FF
-falls from +10.6 to -2.7 ps at ``u_load.in_data[62]``, at 2 endpoints. These figures
-are the router's estimate, and no limit is set on them. If your sign-off counts
-crosstalk, expect the pass-through bus and the load stream into the tiles to fail
-setup.
+On the current build the worst setup slack at SS falls from +67.4 to -137.0 ps, with
+696 endpoints below zero in the functional and MBIST modes and 697 in scan capture.
+The pass-through bus loses most on each path, but 621 of the failing endpoints are in
+the result drain (its registers and the inputs of its SRAMs), and the worst is
+``u_drain.res_data[45]``. The worst hold slack at FF falls from +11.3 to -4.9 ps at
+``u_regs.u_bridge.held_wdata[8]``, at 2 endpoints. These figures are the router's
+estimate, and no limit is set on them. If your sign-off counts crosstalk, expect the
+result drain and the pass-through bus to fail setup.
 
 Other limitations:
 
 * Sign-off's DRC runs on 244 of the die's 1,216 windows, drawn at random. The other
   windows of the current layout have not been checked.
-* Hold buffers: 3,908 in the top (``make cell-classes``), 1,910 of them on
-  ``pt_in_data``, whose registers take about 7.5 a bit even when clocked 25 ps ahead
+* Hold buffers: 3,839 in the top (``make cell-classes``), 1,296 of them on
+  ``pt_in_data``, whose registers take about five a bit even when clocked 25 ps ahead
   of the mean.
 * The SRAM is the kit's abstract with a typical view only. Its timing carries a 10%
   derate, and figures that rest on it are estimates.

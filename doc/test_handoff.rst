@@ -2,8 +2,7 @@ Production test hand-off
 ========================
 
 The MXU cluster is tested through its JTAG port and its 16 scan chains. Every
-flop outside the TAP is a mux-D scan flop on one of the chains, except the four
-flops that bring ``scan_mode`` into the APB bridge. One March C-
+flop outside the TAP is a mux-D scan flop on one of the chains. One March C-
 controller in the top tests all 24 SRAMs together and keeps a pass/fail flag
 for each. The TAP follows IEEE 1149.1 and sits on the chip's JTAG daisy chain,
 with no boundary-scan register.
@@ -141,7 +140,7 @@ Chain order file
 The file starts with comment lines (``#``). One summary line per chain gives
 its counts::
 
-   # chain 7: 2709 flops, 1 lockup latches, 56 inverters
+   # chain 7: 2709 flops, 1 lockup latches, 58 inverters
 
 Every other line is one cell of a chain, in shift order from ``scan_in[c]``:
 
@@ -300,7 +299,7 @@ default the final stage of each level, and ``TEST_OUT`` the output folder.
 Each run leaves its log and a ``result.json`` in a folder of its own.
 
 On the final netlists of the current build (``9_eco`` of both levels, run
-``rtl_repair_2``) with the behavioral SRAM model, the runs gave:
+``scan_sync_chains``) with the behavioral SRAM model, the runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -317,5 +316,6 @@ On the final netlists of the current build (``9_eco`` of both levels, run
      - flag 7 (tile 1, lane 2 weight bank) alone, and flag 21 (top
        activation buffer 1) alone
    * - scan
-     - 16 chains of 2,707 to 2,709 flops, each equal to the chain order file
-       by both measurements, no SRAM access
+     - 16 chains holding all 43,387 flops but the 55 of the TAP, with 2,707
+       to 2,709 flops each, every length equal to the chain order file by both
+       measurements. 134,190 compares without a mismatch, and no SRAM access
