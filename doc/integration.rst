@@ -583,7 +583,8 @@ Timing and size
      - 3.9% of all cells
    * - cluster routing
      - 2 gcell edges of global overflow (one on M4, one on M5) in the route stage's
-       final global route and 1 after timing repair, no detailed routing violation
+       final global route, 1 of them short of tracks before and after its timing
+       repair, no detailed routing violation
 
 Late changes in metal
 ---------------------
