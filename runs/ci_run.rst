@@ -153,3 +153,16 @@ the hand-off views, in a fresh clone with an empty HOME, with no other run on th
 machine: ``6 passed, 0 failed`` in 912 s (15.2 minutes). The layout group ended after
 254 s (tile placed 18 s, equivalence 9 s, cluster placed 50 s, floorplan and scan targets
 3 s, early sign-off of both levels 174 s).
+
+Twelfth run
+-----------
+
+At commit ``4a0b442``, with the APB bridge's ``scan_mode`` synchronizers back on the
+chains and the shift-mode exception widened, in a fresh clone with an empty HOME: ``6
+passed, 0 failed`` in 817 s (13.6 minutes). The crosstalk estimate and the cell classes
+of the new layout ran beside it. The layout group ended after 216 s (tile placed 16 s,
+equivalence 7 s, cluster placed 49 s, floorplan and scan targets 3 s, early sign-off of
+both levels 141 s); the floorplan check passed with only the TAP's flops off the chains.
+An earlier start at ``bc29f0d`` was stopped after 155 s, when a stop of a sign-off run
+by process name also ended its sign-off steps; it has no verdict. Later commits change
+documents and records only.
