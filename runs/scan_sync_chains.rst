@@ -71,14 +71,8 @@ routing ended with an overflow of 2 tracks on 2 gcell edges in its final congest
 table, one on M4 at (140.2, 26.8) um and one on M5 at (85.5, 29.6) um, where run
 ``rtl_repair_2``'s had 1 on M5. The router counted 1 of them short of tracks, before
 and after the route stage's repair, as in run ``rtl_repair_2``. Detailed routing ended
-with no violation.
-
-.. code-block:: text
-
-   M4              750339        275653           36.74%             1 /  0 /  1
-   M5              769793         73607            9.56%             0 /  1 /  1
-   Total          5607880       1310008           23.36%             1 /  1 /  2
-   [WARNING GRT-9014] 1 gcell edges have more wires than free tracks.
+with no violation. The congestion table gives M4 at 36.7% of its resource with one
+horizontal edge over, and M5 at 9.6% with one vertical edge over.
 
 .. list-table::
    :header-rows: 1
