@@ -266,6 +266,11 @@ Open, each with its figure and reason:
 - The TAP's own unit bench checks the falling-edge updates with four lanes only. With
   five lanes only the start bit's update is checked, by the cluster's MBIST start
   sweep; the instruction's and TESTSETUP's are not.
+- In capture the APB bridge stays stopped only if every capture pattern loads its four
+  `scan_mode` synchronizer flops with 1, and the capture constraints' case analysis on
+  them rests on that rule (*Production test hand-off*, section *Test-mode entry and
+  scan*). The project generates no capture patterns, so no check of its own holds a
+  pattern set to the rule.
 - The design is laid out and signed off with four lanes only. `LANES` = 5 is checked
   by the unit testbenches alone, and `LANES` = 3 only by the reference model's tests.
   The production vector generator refuses another lane count.
