@@ -166,3 +166,13 @@ both levels 141 s); the floorplan check passed with only the TAP's flops off the
 An earlier start at ``bc29f0d`` was stopped after 155 s, when a stop of a sign-off run
 by process name also ended its sign-off steps; it has no verdict. Later commits change
 documents and records only.
+
+Thirteenth run
+--------------
+
+At commit ``c6f184d``, after the README and the records of run ``scan_sync_chains``, on
+a new machine, in a fresh clone with an empty HOME and an empty build folder: ``6
+passed, 0 failed`` in 1077 s (18.0 minutes). A ``make signoff`` of the same commit from
+an empty build folder ran beside it, so the time is longer than alone. The layout group
+ended after 373 s (tile placed 26 s, equivalence 14 s, cluster placed 85 s, floorplan and
+scan targets 6 s, early sign-off of both levels 242 s).

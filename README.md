@@ -193,7 +193,7 @@ Closed:
   router with a chip grid by `make check-abstract`; integration notes in
   `doc/integration.rst`; `make handoff` for the files of both levels with a manifest
   (27 files on release 1.2, `runs/handoff_release_1.2.sha256`), and the release record.
-- CI: `.ci/run` passes in a fresh clone with an empty HOME: 6 of 6 steps in 13.6 minutes at commit `4a0b442` (`runs/ci_run.rst`, twelfth run).
+- CI: `.ci/run` passes in a fresh clone with an empty HOME: 6 of 6 steps in 18.0 minutes at commit `c6f184d`, beside a `make signoff` of the same commit (`runs/ci_run.rst`, thirteenth run).
 
 Open, each with its figure and reason:
 
