@@ -153,6 +153,30 @@ update of start with all 24 flags clear; a stuck cell in
 ``u_act_buf.g_buffer[1]`` setting flag 21 alone; scan through the TAP with 134,190
 compares and no mismatch.
 
+Rebuild from an empty build folder
+----------------------------------
+
+On a new machine, ``make signoff`` (without ``--record``) in a fresh clone at commit
+``c6f184d``, from an empty build folder, built both levels from synthesis to GDS and ran
+the sign-off command, the own checks and the production tests on the final netlists, in
+97 minutes (the first 18 of them beside the CI run, *CI run from a fresh clone*,
+thirteenth run):
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mxu_cluster: 31 passed; not applicable: frozen, antenna, faults
+   own checks failed: none
+   netlist tests failed: none
+   signoff failed: none
+
+Without ``--record``, the ``record`` check of each level compared the run's figures
+with ``runs/signoff.csv`` and passed (23 of 23 items at the tile, 24 of 24 at the
+cluster); the cluster's setup and hold slack came out at +75.0 ps and +11.4 ps, its
+power at 127.7 mW, as in the second run above. ``make handoff-views`` on that build wrote
+views equal to the committed ones (no difference under ``git status``), and its scan
+chain order equals ``runs/scan_chains.txt.gz``.
+
 Sign-off figures
 ----------------
 

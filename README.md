@@ -32,7 +32,15 @@ cluster's slack check and the flat timing on 38 shift-mode hold paths into the b
 command register; `4a0b442` widens the shift-mode exception to them. The layout and
 sign-off figures in this README are of that build, except where a line names an earlier
 run. The crossings check passes in the functional, capture and MBIST modes with no
-waiver (it does not search shift). Later commits change documents and records only.
+waiver (it does not search shift).
+
+On a new machine, a `make signoff` without `--record` in a fresh clone at commit
+`c6f184d`, from an empty build folder, rebuilt both levels and gave `SIGNOFF PASS
+mxu_tile: 30 passed` and `SIGNOFF PASS mxu_cluster: 31 passed`, whose `record` checks
+compared its figures with `runs/signoff.csv` and passed, with the own checks and the production tests
+passing; the views and the chain order that it wrote equal the committed ones (record
+of run `scan_sync_chains`, section *Rebuild from an empty build folder*). Later commits change documents
+and records only.
 
 The scripts and patches of the logic ECO flow (`make eco-tile`, `make eco-cluster`,
 `flow/logic_eco*.tcl`, `rehearsals/`, `signoff/*_eco.toml`, `tests/eco/`) work on the
